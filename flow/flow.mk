@@ -54,6 +54,7 @@ nse_lane_RTL_EXTRA      ?=
 nse_lane_RTL             = $(LANE_VERILOG_FILES) $(nse_lane_RTL_EXTRA)
 nse_lane_SYNTH_SETTINGS ?= ABC_AREA=0
 nse_lane_SETTINGS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 CORE_UTILIZATION=0.56 \
+                           REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=20 \
                            FLOW_FREE_PORTS=scan_en
 
 $(eval $(call orfs_synth,lane-synth,nse_lane,flow/nse_lane/config.mk))

@@ -14,7 +14,7 @@ LANE_CTS_SETTINGS := CTS_MAX_SLEW=55 CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=30
                      CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
                      CTS_PORT_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_PS=10 \
                      CTS_BUFFERS=BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_R,BUFx12_ASAP7_75t_R \
-                     SETUP_MARGIN=10 HOLD_MARGIN=15 HOLD_BUFFER_PERCENT=20
+                     SETUP_MARGIN=10 HOLD_MARGIN=15 HOLD_BUFFER_PERCENT=20 GRT_SETUP_MARGIN=10
 
 lane_back_SETTINGS := $(nse_lane_SETTINGS) LANE_SCRIPTS=$(LANE_SCRIPTS) $(LANE_CTS_SETTINGS) \
                       CAPTURE_SDC=flow/sdc/nse_lane_capture.sdc
@@ -40,13 +40,25 @@ lane_route_SETTINGS := $(lane_back_SETTINGS) ROUTE_MIN_SETUP_PS=30
 $(eval $(call openroad_stage,lane-route,lane-grt,lane_route,8_route, \
   $(LANE_SCRIPTS)/route.tcl,$(LANE_BACK_TCL) $(lane_back_BUILD)/7_grt.odb))
 
+# Setup ECO on the routed database
+# Flavour swaps keep every wire. The scan enable keeps its case analysis
+# here, as in sign-off's func mode. Margins are in ps.
+lane_eco_vt_BUILD    := $(lane_back_BUILD)
+lane_eco_vt_SDC      := $(lane_back_SDC)
+lane_eco_vt_SETTINGS := $(lane_back_SETTINGS) FLOW_FREE_PORTS= \
+                        ECO_INPUT=$(lane_back_BUILD)/8_route.odb ECO_SETUP_MARGIN=5 \
+                        ECO_HOLD_FLOOR=5 ECO_PASSES=6
+
+$(eval $(call openroad_stage,lane-eco-vt,lane-route,lane_eco_vt,8_2_eco_vt, \
+  $(LANE_SCRIPTS)/eco_vt.tcl,$(LANE_BACK_TCL) $(lane_back_BUILD)/8_route.odb))
+
 # Final database, DEF, netlist and SPEF
 .PHONY: lane-final-db
-lane-final-db: lane-route
+lane-final-db: lane-eco-vt
 	@$(STAGE) lane_back:9_final $(lane_back_BUILD)/stamps/9_final $(lane_back_BUILD)/logs/9_final.log \
 	  "$(addprefix $(lane_back_BUILD)/9_final.,odb def v spef)" \
 	  "$(LANE_SCRIPTS)/final.tcl $(LANE_BACK_TCL) $(FLOW_SCRIPTS)/load.tcl $(lane_back_SDC) \
-	   $(lane_back_BUILD)/1_synth.kit.tcl $(lane_back_BUILD)/8_route.odb" \
+	   $(lane_back_BUILD)/1_synth.kit.tcl $(lane_back_BUILD)/8_2_eco_vt.odb" \
 	  "$(lane_back_SETTINGS)" \
 	  env BUILD_DIR=$(lane_back_BUILD) SDC_FILE=$(lane_back_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	      $(lane_back_SETTINGS) $(OPENROAD) $(LANE_SCRIPTS)/final.tcl

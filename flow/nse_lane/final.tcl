@@ -3,7 +3,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(LANE_SCRIPTS)/corners.tcl
 source $::env(LANE_SCRIPTS)/reports.tcl
-load_lane $::env(BUILD_DIR)/8_route.odb 1
+load_lane $::env(BUILD_DIR)/8_2_eco_vt.odb 1
 
 set reports $::env(BUILD_DIR)/reports
 set final $::env(BUILD_DIR)/9_final

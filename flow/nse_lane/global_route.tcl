@@ -22,9 +22,11 @@ estimate_parasitics -global_routing
 lane_timing_summary $reports/7_grt_pre_repair.rpt "global route, before repair"
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set before [lane_instances]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# The margin covers the setup lost from this estimate to extraction after
+# detailed routing (first whole sign-off: +0.9 ps here, -2.4 ps at sign-off).
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 set after_setup [lane_instances]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \

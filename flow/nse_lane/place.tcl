@@ -6,9 +6,17 @@ load_design $::env(BUILD_DIR)/5_1_gpl.odb
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches. Repair buffers only
+# some of them (first whole sign-off: ring_in_data[4] drove logic directly).
+buffer_ports -inputs -outputs
+
 # Repair
+# The slew and capacitance margins leave room for the detours of detailed
+# routing: a buffer from this repair drove 88 loads at 363 ps of slew at FF
+# after extraction, against the 320 ps limit (first whole sign-off).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin 0
 
 # Legal placement

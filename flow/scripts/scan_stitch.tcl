@@ -135,6 +135,48 @@ proc group_trees { start items end tree_index } {
   return $other
 }
 
+# Chain ends on the core tree
+# In function the partition's scan ports are timed against clk. A ring_clk
+# flop at either end of a chain puts its port path under the clk-to-ring_clk
+# crossing bound, whose budget leaves no room for the hold buffers that shift
+# and capture need on the same path (first whole sign-off of the partition:
+# scan_in[7] to a ring_clk chain head, hold -76 ps at SS). The clk flop
+# nearest each pin moves to that end, which costs at most one more crossing.
+proc nearest { items point tree_index tree skip } {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach item $items {
+    if { $index != $skip && [lindex $item $tree_index] == $tree } {
+      set distance [path_length $point {} $item]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+proc core_ends { start items end tree_index } {
+  if { [lindex $items 0 $tree_index] != "clk" } {
+    set index [nearest $items $start $tree_index clk -1]
+    if { $index < 0 } {
+      error "a chain without clk flops"
+    }
+    set items [linsert [lreplace $items $index $index] 0 [lindex $items $index]]
+  }
+  if { [lindex $items end $tree_index] != "clk" } {
+    set index [nearest $items $end $tree_index clk 0]
+    if { $index < 0 } {
+      error "a chain with one clk flop cannot start and end on clk"
+    }
+    set items [concat [lreplace $items $index $index] [list [lindex $items $index]]]
+  }
+  return $items
+}
+
 # Split a list sorted by position into parts whose sizes differ by at most one
 proc balanced_parts { items parts } {
   set count [llength $items]
@@ -237,7 +279,7 @@ if { $design == "nse_lane" } {
   foreach band $bands pin $pins {
     lassign $pin chain start end
     set order [group_trees $start [serpentine $band] $end 3]
-    dict set orders $chain $order
+    dict set orders $chain [core_ends $start $order $end 3]
   }
 } else {
   # Two balanced segments a phase, split at the group's median x. Segment i
