@@ -33,7 +33,7 @@ $(eval $(call openroad_stage,top-cts,top-stitch,top_back,6_cts, \
 # design name, and a change to them leaves the tree alone.
 top_route_BUILD    := $(top_back_BUILD)
 top_route_SDC      := $(top_back_SDC)
-top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENT=0.25
+top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENTS=M2:0.25,M3:0.25,M4:0.15,M5:0.10,M6:0.10,M7:0.10
 
 $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
   $(TOP_SCRIPTS)/global_route.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/6_cts.odb $(TOP_LANE_VIEW_FILES)))

@@ -16,6 +16,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`lane_route_signoff`           sign-off    -2.4      -3.6     -76.2   0         0      3,493 um2
 :doc:`lane_eco_trial`               ECO route   \-        \-       \-      \-        \-     \-
 :doc:`top_cts_grt_trial`            global rt.  -18.3     -31.2    -8.1    17,197    \-     4,181 um2
+:doc:`top_band`                     global rt.  \-        \-       \-      347       \-     4,179 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs

@@ -119,9 +119,9 @@ foreach entry $bank_pins {
 global_connect
 
 # Long clock wires
-# The clk port sits on the north edge over the bank row and the lane muxes
-# stand apart from their lanes, so the port nets and the lane pin nets are
-# buffered wherever their wires run long.
+# The clk port sits on the north edge over the bank row, far from the lane
+# muxes beside the lane pins, so the port nets are buffered wherever their
+# wires run long.
 repair_clock_nets
 global_connect
 

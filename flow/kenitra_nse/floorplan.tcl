@@ -65,7 +65,7 @@ set die_width [expr { 2 * $lane_edge + 4 * $lane_width + 3 * $channel }]
 # of 0.048 um) and the core top must end on a row, which holds for every
 # eighth row count. The band is the first such height of 16 um or more.
 set row_height 0.27
-set band_minimum 16.0
+set band_minimum $::env(BAND_MINIMUM)
 set core_height_minimum [expr { $lane_bottom - $margin + $lane_height + $band_minimum + $bank_height }]
 set rows [expr { int(ceil($core_height_minimum / $row_height)) }]
 while { [dbu [expr { $margin + $rows * $row_height - $bank_height }]] % [dbu 0.048] != 0 } {

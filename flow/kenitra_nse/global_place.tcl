@@ -37,6 +37,13 @@ set density [format %.2f [expr { $cell_area / $row_area + 0.10 }]]
 puts "Global placement: $macros fixed macros, cells fill [format %.1f [expr { 100 * $cell_area / $row_area }]]%\
   of the rows, target density $density"
 
+# Placement plan: lane clock muxes fixed at the lane pins before placement,
+# return logic moved beside its lane after it
+source [file dirname [info script]]/placement_plan.tcl
+plan_lane_clock_muxes $block
+
 global_placement -timing_driven -density $density
+
+plan_return_boxes $block
 
 write_db $::env(BUILD_DIR)/5_1_gpl.odb

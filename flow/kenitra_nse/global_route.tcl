@@ -11,8 +11,15 @@ file mkdir $reports
 # M2 to M7 for signals, M4 to M7 for the trees (set_layers). The banks block
 # only M1 to M4, so the bank output buses are free to take M5 to M7 over the
 # bank row. M8 and M9 carry power only.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(GRT_ADJUSTMENT)
+#
+# M2 to M4 keep part of their tracks for pin access in the band. M5 to M7
+# hold no pins of the top's cells, and over the bank row M6 is the only
+# horizontal layer, so they keep less: with a quarter everywhere the first
+# route of this floorplan overflowed on M6 over the banks.
+foreach entry [split $::env(GRT_ADJUSTMENTS) ,] {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt \
   -congestion_iterations 30 -verbose

@@ -41,7 +41,16 @@ kenitra_nse_VARIANT        ?= base
 kenitra_nse_RTL_EXTRA      ?=
 kenitra_nse_RTL             = $(TOP_VERILOG_FILES) $(kenitra_nse_RTL_EXTRA)
 kenitra_nse_SYNTH_SETTINGS ?= ABC_AREA=0
-kenitra_nse_SETTINGS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+
+# Floorplan and placement plan (um)
+# The crossbar band takes at least BAND_MINIMUM: at 16 um every vertical cut
+# of the top carried more nets than its horizontal tracks (runs/top_band.rst).
+# Each lane's return logic sits in a box over its return pins, RETURN_BOX_SIDE
+# wider than them on each side and at most RETURN_BOX_HEIGHT tall. A box of
+# the whole band routed with less overflow than one of 11 um at twice the
+# density (runs/top_band.rst).
+kenitra_nse_SETTINGS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BAND_MINIMUM=24 \
+                              RETURN_BOX_SIDE=3 RETURN_BOX_HEIGHT=30
 
 # Synthesis reads only the lane's pins, so new views of the same ports do not
 # rerun it. CI builds the top on the early views; make signoff sets
