@@ -1,6 +1,13 @@
-include = "signoff/kenitra_nse.limits.toml"
+include = ["signoff/kenitra_nse.limits.toml", "signoff/power/kenitra_nse_bumps.toml",
+           "signoff/power/kenitra_nse_$workload.toml"]
 design = "design.json"
 patience = 3
+
+# Power and IR workload, func or shift (-D workload=shift)
+# Its [power] keys sit in signoff/power, one file a workload, since [vars]
+# fills in only strings and the macro powers are numbers.
+[vars]
+workload = "func"
 
 [files]
 synth = "build/kenitra_nse/1_synth.v"

@@ -1,5 +1,11 @@
-include = "signoff/nse_lane.limits.toml"
+include = ["signoff/nse_lane.limits.toml", "signoff/power/nse_lane_$workload.toml"]
 design = "designs/nse_lane.json"
+
+# Power and IR workload, func or shift (-D workload=shift)
+# Its [power] keys sit in signoff/power, one file a workload, since [vars]
+# fills in only strings and the macro powers are numbers.
+[vars]
+workload = "func"
 
 [files]
 synth = "build/nse_lane/1_synth.v"

@@ -418,6 +418,7 @@ module kenitra_nse_tb;
   `include "nse_tb_steps.svh"
   `include "nse_tb_tests.svh"
   `include "nse_tb_frames.svh"
+  `include "nse_shift_workload.svh"
 
   // Watchdog
   real watchdog_us;
@@ -454,6 +455,7 @@ module kenitra_nse_tb;
       "random": test_random(seed, seeds);
       "capture": test_capture();
       "counters": test_counters();
+      "shift_load": test_shift_load();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
