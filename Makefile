@@ -34,15 +34,21 @@ top-check: top-floorplan
 	env $(kenitra_nse_SETTINGS) CHECK_DB=$(kenitra_nse_BUILD)/2_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan_top.tcl
 
-# Rebuild of both levels to GDS, the sign-off command at each level, then the
-# project's own checks. It runs for hours, outside CI. Every step runs so that
-# all misses are reported, and the target fails if any of them failed.
+# Rebuild of both levels to GDS, the sign-off command at each level (the shift
+# workload's power and IR too), then the project's own checks. It runs for
+# hours, outside CI. Every step runs so that all misses are reported, and the
+# target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final lane-final-views
-	$(MAKE) top-final nse_lane_VIEWS_TARGET=lane-final-views
+	$(MAKE) top-final top-ir nse_lane_VIEWS_TARGET=lane-final-views
 	status=0; \
+	scripts/checks/bump_sources.sh check || status=1; \
 	signoff run signoff/nse_lane.toml -j $(NUM_CORES) --out build/signoff/nse_lane || status=1; \
+	signoff run signoff/nse_lane.toml -j $(NUM_CORES) -D workload=shift --only power,ir \
+	  --out build/signoff/nse_lane-shift || status=1; \
 	signoff run signoff/kenitra_nse.toml -j $(NUM_CORES) --out build/signoff/kenitra_nse || status=1; \
+	signoff run signoff/kenitra_nse.toml -j $(NUM_CORES) -D workload=shift --only power,ir \
+	  --out build/signoff/kenitra_nse-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@ what the hand-off holds. The ports and registers themselves are in :doc:`interfa
 Placement in the tile
 ---------------------
 
-The block is a rectangle of 292.0 x 180.4 um (1.62:1). The stream and tuple pins are on
+The block is a rectangle of 292.0 x 189.0 um (1.55:1). The stream and tuple pins are on
 the south edge, facing the stream buffer and the apply unit, with each lane's pins
 directly below that lane. The descriptor and fill pins are on the north edge, toward
 the dispatcher across the tile, and ``clk`` and ``rst_n`` sit at the centre of that

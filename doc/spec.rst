@@ -452,8 +452,11 @@ because the crossbar's return muxes (512 bits of 8:1), its per-port oldest-entry
 selection, the unordered request windows and the allocation and fill stages take far
 more than the plan allowed. None of it is padding, so the planned size is corrected
 here. The block then has about 126,500 placed cells (4 x 24,506 + 28,433) against the
-planned 112,000. The partition's core came to 65.2 x 116.6 um at 55.4% and the top to
-292.0 x 180.4 um (1.62:1).
+planned 112,000. The partition's core came to 65.2 x 116.6 um at 55.4% and the top first to
+292.0 x 180.4 um (1.62:1). The first global route of the top showed that every
+vertical cut carries 1,100 to 1,650 nets against about 1,130 horizontal tracks in a
+17 um band, so the band grew to 25 um and the top to 292.0 x 189.0 um (1.55:1), still
+within the outline's range (runs/top_band.rst).
 
 ===============================  =================================================
 Item                             Estimate
@@ -464,6 +467,7 @@ Top outline                      about 288 x 180 um (1.6:1)
 Partition row                    four partitions along the south, 2 um from the
                                  edge, 6 um channels (limit 8 um)
 Crossbar band                    about 17 um between the partitions and the banks
+                                 (25 um after the first global route)
 Bank row                         eight banks along the north edge at a 36 um pitch,
                                  each with its slice logic in the gap to its west
 ===============================  =================================================
@@ -481,7 +485,8 @@ allocator and the request windows sit at the middle of the crossbar band. Every
 vertical cut of the top is crossed by all 512 bank output bits, which is more than the
 band's M4 and M6 tracks can take beside the requests. The banks block only M1 to M4,
 so the bank output buses run on M6 over the bank row, with their repeaters in the gaps
-between banks, and drop on M7 to one return mux per port beside each lane. The core's
+between banks, and drop on M7 to one return mux per port beside each lane. The flow
+places each lane's return logic in a box of the band over the lane's return pins. The core's
 M6 straps stay out of the bank row, and the band keeps the requests and control.
 Descriptor and fill wires come down through the gaps between banks. Partitions route
 to M6 and the top to M7. The utilization figure is (standard cells + macros) / core

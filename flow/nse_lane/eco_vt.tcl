@@ -4,6 +4,11 @@
 # needs no routing. Cells on the data paths that miss setup at SS (plus
 # ECO_SETUP_MARGIN) move to the fastest flavour, a pass at a time, while hold
 # at FF stays above ECO_HOLD_FLOOR. Clock-tree and hold buffers keep theirs.
+#
+# Extraction changes the routed database so that a DEF written after it lost
+# two router patches on M2 in the GDS (sign-off lvs, gds/wires). So one session
+# (ECO_STEP=decide) extracts and chooses the swaps, and a second
+# (ECO_STEP=apply) makes them on the routed database as it was read.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(LANE_SCRIPTS)/corners.tcl
@@ -11,8 +16,30 @@ source $::env(LANE_SCRIPTS)/reports.tcl
 load_lane $::env(ECO_INPUT) 1
 
 set reports $::env(BUILD_DIR)/reports
-set block [ord::get_db_block]
-set db [ord::get_db]
+set swap_file $reports/8_2_eco_vt.swaps
+
+# Apply
+if { $::env(ECO_STEP) == "apply" } {
+  set block [ord::get_db_block]
+  set stream [open $swap_file]
+  set count 0
+  foreach line [split [read $stream] "\n"] {
+    if { $line == "" } {
+      continue
+    }
+    lassign $line name cell target
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [[$inst getMaster] getName] != $cell } {
+      error "swap $name: no instance of $cell by that name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr count
+  }
+  close $stream
+  puts "ECO: $count flavour swaps applied"
+  write_db $::env(BUILD_DIR)/8_2_eco_vt.odb
+  exit
+}
 
 # Parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -61,7 +88,12 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
       if { $inst == "NULL" } {
         continue
       }
-      set name [get_full_name $inst]
+      # Ports belong to the top instance, which has no cell
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { $db_inst == "NULL" } {
+        continue
+      }
+      set name [$db_inst getName]
       if { [dict exists $chosen $name] || [regexp {^(clkbuf|hold|clkload)} $name] } {
         continue
       }
@@ -71,7 +103,7 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
       }
       set target [fast_master $cell]
       if { $target != "" } {
-        dict set chosen $name [list $cell $target]
+        dict set chosen $name [list $cell $target $inst]
       }
     }
   }
@@ -81,8 +113,8 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   }
 
   dict for {name entry} $chosen {
-    lassign $entry cell target
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    lassign $entry cell target inst
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
   }
   set setup [worst max slow]
   set hold [worst min fast]
@@ -90,15 +122,15 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   # A pass that breaks hold is taken back whole
   if { $hold < $floor } {
     dict for {name entry} $chosen {
-      lassign $entry cell target
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+      lassign $entry cell target inst
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
     }
     puts $summary [format "pass %d: %d swaps taken back, fast hold WNS %.1f ps under %.1f" \
       $pass [dict size $chosen] $hold $floor]
     break
   }
   dict for {name entry} $chosen {
-    lappend swaps [list $name {*}$entry]
+    lappend swaps [list $name {*}[lrange $entry 0 1]]
   }
   puts $summary [format "pass %d: %d paths, %d swaps, slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
     $pass [llength $paths] [dict size $chosen] $setup $hold]
@@ -111,4 +143,8 @@ foreach swap $swaps {
 }
 close $summary
 
-write_db $::env(BUILD_DIR)/8_2_eco_vt.odb
+set stream [open $swap_file w]
+foreach swap $swaps {
+  puts $stream [list {*}$swap]
+}
+close $stream
