@@ -47,51 +47,55 @@ first stroke from north to south. The stroke width comes from the area per flop 
 the band, about 2 um.
 
 The flops on the ``clk`` and ``ring_clk`` trees may share a chain, because in shift
-both ports carry the one phase clock. Each chain crosses between the two trees once
-at most, so the ``ring_clk`` flops of a band go together at whichever end of the
-chain gives the shorter wire. Synchronizer flops are plain ``DFFHQN`` flops and sit
-in no chain, so no chain ends on a synchronizer's first stage.
+both ports carry the one phase clock. The ``ring_clk`` flops of a band go together at
+whichever end of the chain gives the shorter wire, and then the ``clk`` flop nearest
+each scan pin moves to that end, so that every chain starts and ends on ``clk``. In
+function the scan ports are timed against ``clk``, and a ``ring_clk`` flop at a chain
+end put its port path under the bound between the two clocks, which left no room for
+the hold buffers of shift and capture (first whole sign-off of the partition, -76 ps).
+Synchronizer flops are plain ``DFFHQN`` flops and sit in no chain, so no chain ends on
+a synchronizer's first stage.
 
 The table was made by ``make lane-stitch`` on the partition placement whose database
-has a sha256 starting ``add1a337275a``. It holds 3,643 scan flops, and the Manhattan
-distance between neighbouring flops adds up to 590 to 804 um a chain. The blocks of each
+has a sha256 starting ``71fa135a73c1``. It holds 3,643 scan flops, and the Manhattan
+distance between neighbouring flops adds up to 600 to 804 um a chain. The blocks of each
 chain are listed in the order the chain first reaches them, with their flop counts.
 
-=====  =====  =======  ====================  ====================================================
-Chain  Flops  Inverts  Clock trees in order  Blocks in order
-=====  =====  =======  ====================  ====================================================
-0      456    no       clk 456               u_rob.u_output 339, u_decode.u_window 19,
-                                             u_decode.u_skid 97, nse_lane 1
-1      456    no       clk 456               u_rob.u_output 285, u_decode.u_window 50,
-                                             u_decode.u_skid 34, u_decode.u_extract 25,
-                                             u_decode.u_base 43, u_decode.u_queue 19
-2      456    no       clk 456               u_rob.u_output 112, u_decode.u_window 124,
-                                             u_decode.u_extract 39, u_decode.u_base 53,
-                                             u_decode.u_queue 99, u_rob.u_issue 29
-3      455    yes      clk 455               u_rob.u_ready1 89, u_rob.u_output 4, nse_lane 9,
-                                             u_decode.u_window 70, u_rob.u_head 4,
-                                             u_decode.u_extract 45, u_decode.u_base 66,
-                                             u_decode.u_queue 115, u_rob.u_issue 53
-4      455    yes      ring_clk 13, clk 442  u_regs.u_snap 50, u_regs.g_count 66,
-                                             u_rob.u_ready1 49, nse_lane 4, u_rob.u_issue 47,
-                                             u_rob.u_head 7, u_decode.u_window 27,
-                                             u_rob.u_output 7, u_decode.u_extract 28,
-                                             u_decode.u_base 37, u_decode.u_queue 133
-5      455    yes      ring_clk 71, clk 384  u_regs.u_snap 118, nse_lane 24, u_regs.g_count 82,
-                                             u_rob.u_ready0 44, u_rob.u_head 4, u_rob.u_issue 25,
-                                             u_decode.u_window 16, u_decode.u_queue 136,
-                                             u_decode.u_desc_fifo 6
-6      455    yes      ring_clk 88, clk 367  u_regs.u_snap 78, nse_lane 55, u_regs.g_count 40,
-                                             u_rob.u_ready0 50, u_rob.u_issue 7,
-                                             u_decode.u_desc_fifo 105, u_decode.u_extract 13,
-                                             u_decode.u_base 18, u_decode.u_window 37,
-                                             u_decode.u_queue 52
-7      455    yes      ring_clk 42, clk 413  u_regs.u_snap 14, nse_lane 188, u_regs.g_count 8,
-                                             u_rob.u_ready0 44, u_rob.u_issue 28,
-                                             u_decode.u_queue 7, u_decode.u_window 28,
-                                             u_decode.u_extract 11, u_decode.u_base 6,
-                                             u_decode.u_desc_fifo 121
-=====  =====  =======  ====================  ====================================================
+=====  =====  =======  ===========================  ====================================================
+Chain  Flops  Inverts  Clock trees in order         Blocks in order
+=====  =====  =======  ===========================  ====================================================
+0      456    no       clk 456                      u_rob.u_output 339, u_decode.u_window 19,
+                                                    u_decode.u_skid 97, nse_lane 1
+1      456    no       clk 456                      u_rob.u_output 285, u_decode.u_window 50,
+                                                    u_decode.u_skid 34, u_decode.u_extract 25,
+                                                    u_decode.u_base 43, u_decode.u_queue 19
+2      456    no       clk 456                      u_rob.u_output 112, u_decode.u_window 124,
+                                                    u_decode.u_extract 39, u_decode.u_base 53,
+                                                    u_decode.u_queue 99, u_rob.u_issue 29
+3      455    yes      clk 455                      u_rob.u_ready1 89, u_rob.u_output 4, nse_lane 9,
+                                                    u_decode.u_window 70, u_rob.u_head 4,
+                                                    u_decode.u_extract 45, u_decode.u_base 66,
+                                                    u_decode.u_queue 115, u_rob.u_issue 53
+4      455    yes      clk 1, ring_clk 13, clk 441  u_regs.g_count 66, u_regs.u_snap 50,
+                                                    u_rob.u_ready1 49, nse_lane 4, u_rob.u_issue 47,
+                                                    u_rob.u_head 7, u_decode.u_window 27,
+                                                    u_rob.u_output 7, u_decode.u_extract 28,
+                                                    u_decode.u_base 37, u_decode.u_queue 133
+5      455    yes      clk 1, ring_clk 71, clk 383  u_regs.g_count 82, u_regs.u_snap 118, nse_lane 24,
+                                                    u_rob.u_ready0 44, u_rob.u_head 4, u_rob.u_issue 25,
+                                                    u_decode.u_window 16, u_decode.u_queue 136,
+                                                    u_decode.u_desc_fifo 6
+6      455    yes      clk 1, ring_clk 88, clk 366  u_regs.u_snap 78, nse_lane 55, u_regs.g_count 40,
+                                                    u_rob.u_ready0 50, u_rob.u_issue 7,
+                                                    u_decode.u_desc_fifo 105, u_decode.u_extract 13,
+                                                    u_decode.u_base 18, u_decode.u_window 37,
+                                                    u_decode.u_queue 52
+7      455    yes      clk 1, ring_clk 42, clk 412  nse_lane 188, u_regs.u_snap 14, u_regs.g_count 8,
+                                                    u_rob.u_ready0 44, u_rob.u_issue 28,
+                                                    u_decode.u_queue 7, u_decode.u_window 28,
+                                                    u_decode.u_extract 11, u_decode.u_base 6,
+                                                    u_decode.u_desc_fifo 121
+=====  =====  =======  ===========================  ====================================================
 
 In this table ``nse_lane`` stands for the registers at the partition's own level
 (port and reset registers), and ``u_regs.g_count`` for the four lane counters
