@@ -33,7 +33,8 @@ $(eval $(call openroad_stage,top-cts,top-stitch,top_back,6_cts, \
 # design name, and a change to them leaves the tree alone.
 top_route_BUILD    := $(top_back_BUILD)
 top_route_SDC      := $(top_back_SDC)
-top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENTS=M2:0.25,M3:0.25,M4:0.15,M5:0.10,M6:0.10,M7:0.10
+top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENTS=M2:0.25,M3:0.25,M4:0.15,M5:0.10,M6:0.10,M7:0.10 \
+                      GRT_ITERATIONS=10
 
 $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
   $(TOP_SCRIPTS)/global_route.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/6_cts.odb $(TOP_LANE_VIEW_FILES)))
@@ -58,7 +59,7 @@ top-cts-modes: top-cts
 # setup at SS (ps).
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
-top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=30
+top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=30 ROUTE_MAX_OVERFLOW=500
 
 $(eval $(call openroad_stage,top-route,top-grt,top_detail,8_route, \
   $(TOP_SCRIPTS)/route.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/7_grt.odb $(TOP_LANE_VIEW_FILES)))

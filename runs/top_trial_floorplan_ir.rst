@@ -50,3 +50,23 @@ maximum width, so more metal there means a finer pitch.
 The figures rest on estimated powers and an even spread of the top's cells,
 not on a workload. The shift workload and sign-off's ``ir`` check on the
 routed grid are still to run.
+
+Taller band
+-----------
+
+With the crossbar band grown to 25 um (:doc:`top_band`), the die is 292.0 x 189.0 um
+and the same method gives 99.3 mW (lanes 17.75 mW each, top logic 12.33 mW)::
+
+    VDD: worst 14.28 mV (2.27% of 0.63 V) at u_test_ctrl.u_group_clk_mux0.u_mux
+         (182.1420, 149.8500), mean 2.22 mV over 34411 pins
+    VSS: worst 13.54 mV (2.15% of 0.63 V) at u_test_ctrl.u_group_clk_mux0.u_mux
+         (182.1420, 150.1200), mean 2.20 mV over 34411 pins
+
+The worst point is again in the bank row, now in the gap west of bank 5, and the
+estimate is over the top's 2.0% share. Like the first, this run spreads the top's
+cells evenly along its rows (``make top-ir`` on the grid of the new floorplan), and
+the bump copy for sign-off (``signoff/power/kenitra_nse_bumps.toml``) was written
+again from it. The
+grid was not resized in this session. The next round adds M6 or M7 power in the
+bank gaps, away from the bus tracks over the banks, and judges the top by sign-off's
+``ir`` on the routed database.

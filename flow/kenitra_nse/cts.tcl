@@ -127,8 +127,10 @@ global_connect
 
 # Tree balance
 # A lane's registers see its pin's arrival plus the lane's own insertion
-# delay, which its view gives. The lane pins are first brought within
-# CTS_BALANCE_PS of the latest one. Then each group tree gets buffers at its
+# delay, which its view gives. The lane pins first get whole buffers toward
+# the latest one, once: pins brought up round after round to a moving latest
+# leapfrogged each other by a buffer's delay and never settled (24 rounds
+# with the lane muxes beside the lanes). Then each group tree gets buffers at its
 # mux until its mean register latency at SS is within CTS_BALANCE_PS of the
 # lanes' registers on the same clock. The clk and ring_clk nets of a lane
 # always get the same buffers, so that the two pins stay together in shift and
@@ -174,9 +176,10 @@ puts "Tree balance: lane insertion at SS [format %.1f $insertion_clk] ps on clk,
   [format %.1f $insertion_ring] ps on ring_clk"
 
 # Buffers for a shortfall, to the nearest whole buffer, so that a net never
-# overshoots by more than half a buffer. The step starts from a guess of one
-# buffer's delay at SS and is refined from each round.
-set step 20.0
+# overshoots by more than half a buffer. The step starts from one buffer's
+# delay at SS on the first top that was balanced, and is refined from each
+# round.
+set step 31.0
 proc buffer_count { short } {
   if { $short <= $::tolerance } {
     return 0
@@ -238,11 +241,12 @@ for { set round 0 } { $round < 24 } { incr round } {
 
   # Work for this round, {net count}
   set work {}
-  foreach net $lane_clk_nets ring_net $lane_ring_nets arrival $arrivals {
-    set short [expr { $latest - $arrival }]
-    set count [buffer_count $short]
-    if { $count > 0 } {
-      lappend work $net $count $ring_net $count
+  if { $round == 0 } {
+    foreach net $lane_clk_nets ring_net $lane_ring_nets arrival $arrivals {
+      set count [expr { int(($latest - $arrival) / $step + 0.5) }]
+      if { $count > 0 } {
+        lappend work $net $count $ring_net $count
+      }
     }
   }
   # The groups cannot be made earlier: if every clk group is already late,

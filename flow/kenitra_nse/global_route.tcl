@@ -20,9 +20,30 @@ foreach entry [split $::env(GRT_ADJUSTMENTS) ,] {
   lassign [split $entry :] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
+#
+# The router stops after GRT_ITERATIONS rounds with what overflow is left,
+# and the stage reports it. The first route of this floorplan still had
+# overflow after 29 rounds (70 minutes), and the router then dropped a clock
+# net's non-default rule and began its rounds again. Detailed routing clears
+# a small remainder, and the route stage holds it to ROUTE_MAX_OVERFLOW.
 pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt \
-  -congestion_iterations 30 -verbose
+  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+
+# Overflow left, from the congestion report
+proc congestion_overflow { file } {
+  set total 0
+  if { [file exists $file] } {
+    set stream [open $file]
+    foreach {match overflow} [regexp -all -inline {overflow:([0-9]+)} [read $stream]] {
+      incr total $overflow
+    }
+    close $stream
+  }
+  return $total
+}
+set overflow [congestion_overflow $reports/7_grt_congestion.rpt]
+puts "Global route: overflow $overflow after $::env(GRT_ITERATIONS) rounds"
 
 # Congestion map, without the supply grid
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
@@ -44,7 +65,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_buffers [new_instances $after_setup]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_post_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/7_grt_congestion_post_repair.rpt
+set overflow [congestion_overflow $reports/7_grt_congestion_post_repair.rpt]
 check_placement -verbose
 
 # Antennas
@@ -60,6 +83,7 @@ write_db $::env(BUILD_DIR)/7_grt.odb
 
 # Reports
 top_timing_summary $reports/7_grt.rpt "global route"
+append_line $reports/7_grt.rpt "global route overflow $overflow"
 hold_buffer_report $reports/7_grt.rpt $hold_buffers
 append_line $reports/7_grt.rpt "antenna violations $antenna_violations"
 clock_report $reports/7_grt_clocks.rpt

@@ -17,6 +17,12 @@ if { ![regexp {slow setup WNS (\S+) ps} $summary -> grt_wns] } {
 if { $grt_wns < -$::env(ROUTE_MIN_SETUP_PS) } {
   error "setup at global route is $grt_wns ps at SS, beyond -$::env(ROUTE_MIN_SETUP_PS) ps"
 }
+if { ![regexp {global route overflow (\d+)} $summary -> grt_overflow] } {
+  error "no global route overflow in $reports/7_grt.rpt"
+}
+if { $grt_overflow > $::env(ROUTE_MAX_OVERFLOW) } {
+  error "global route left overflow $grt_overflow, over $::env(ROUTE_MAX_OVERFLOW)"
+}
 
 load_top $::env(BUILD_DIR)/7_grt.odb 1
 
