@@ -156,6 +156,9 @@
             if (nbr_time[k][0] - desc_time[k][0] < 8)
               fail($sformatf("lane %0d: descriptor only %0d cycles ahead", k,
                              nbr_time[k][0] - desc_time[k][0]));
+            if (latency != IDLE_DEPTH + 10)
+              fail($sformatf("lane %0d: first two tuples %0d cycles after the first word, expected %0d",
+                             k, latency, IDLE_DEPTH + 10));
             if (latency > worst)
               worst = latency;
             samples++;
@@ -420,6 +423,55 @@
       gen_random_rows(k, 30);
     run_traffic();
     check_counters();
+    gen_overlong = 0;
+
+    // Long rows whose remaining count borrows across the 7-bit parts of its high half
+    rewind_lanes();
+    for (int k = 0; k < lane_count; k++) begin
+      gen_row(k, 8 * 128 + 3, hit_index(0, 900), DELTA_ONE, 1'b0);
+      gen_random_rows(k, 4);
+    end
+    run_traffic();
+    check_counters();
+
+    // Counts of 2^22 and 2^28 and more, cut short by a core reset
+    long_row(31'h0040_0024);
+    long_row(31'h1000_0024);
+  endtask
+
+  // Sends the first neighbors of a row with a count far beyond them. The lane must emit
+  // them without a last flag and then wait for more stream, until the core reset.
+  task automatic long_row(input logic [30:0] count);
+    rewind_lanes();
+    for (int k = 0; k < lane_count; k++) begin
+      logic [31:0] id;
+      logic [31:0] index;
+      logic [31:0] offset;
+      bit miss;
+      id = random32();
+      desc_mem[k][desc_count[k]] = {1'b0, count, id};
+      desc_count[k]++;
+      index = hit_index(0, 1500);
+      put_varint(k, index);
+      for (int i = 0; i < 64 || gen_byte[k] % 8 != 0; i++) begin
+        if (i > 0) begin
+          index = index + 32'd1;
+          put_varint(k, 32'd1);
+        end
+        offset = index - win_base;
+        miss = offset >= WINDOW;
+        expect_mem[k][expect_count[k] % TUPLES] = {6'd0, miss, 1'b0, id[23:0], index,
+                                                   miss ? 64'd0 : image[offset[10:0]]};
+        expect_row[k][expect_count[k] % TUPLES] = model_rows[k];
+        expect_count[k]++;
+      end
+      ref_desc[k] = desc_count[k];
+      ref_byte[k] = gen_byte[k];
+    end
+    release_lanes();
+    drain(500);
+    core_reset_assert();
+    core_reset_release(100.0);
   endtask
 
   // Register values after reset: ring-domain and core-domain
