@@ -31,9 +31,9 @@ First review
        window is in the spec.
      - ``capture``, which checks the frame pattern at the ports on the RTL; the shift
        simulation (``make scan-flush-top``) with a capture between two loads and
-       ``scan_en`` moved to every test-clock cycle of the frame, run so far on the
-       stitched netlists; on the final netlist and with capture-mode timing of the
-       enable in the first full pass.
+       ``scan_en`` moved to every test-clock cycle of the frame, run on the
+       partition's final netlist (48 checks pass) and on the top's stitched netlist;
+       the top's final netlist and its capture-mode timing wait for its route.
    * - R2
      - A packet sent in the first ring cycle after reset loses its header to the
        synchronizer, and a data byte is taken as a header, which can write
@@ -88,16 +88,21 @@ First review
      - High
      - 2.0% to the top and 0.4% to a partition. Bumps are modelled as pads on M9. M8
        and M9 straps are sized from an IR run at floorplan time.
-     - IR run of the floorplanned top with the macro powers, then sign-off ``ir`` at
-       both levels for both workloads (first full pass).
+     - IR run of the floorplanned top with the macro powers (1.63% and 1.61% on the
+       first floorplan, 2.27% and 2.15% on the 25 um band, which is over the share
+       and open), then sign-off ``ir`` for both workloads: the partition reads 0.307%
+       (function) and 0.042% (shift) of its 0.4%; the top's run waits for its route.
    * - R9
      - A vertical cut of the top carries about 700 bits against about 440 usable M4
        and M6 tracks in the band.
      - Medium
      - Bank output buses run on M6 over the bank row with repeaters in the bank gaps
-       and drop on M7, and the core's M6 straps stay out of the bank row.
-     - Global route of the top with no overflow, congestion map in the run record
-       (first full pass).
+       and drop on M7, and the core's M6 straps stay out of the bank row. The first
+       global route showed 1,100 to 1,650 nets across each cut, so the band grew to
+       25 um and each lane's return logic sits in a box over its lane.
+     - Global route of the top with no overflow, congestion map in the run record.
+       Not met yet: 4,121 overflow in the middle of the band after the trees
+       (``runs/top_route_trial_2.rst``).
 
 Second review
 -------------

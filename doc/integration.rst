@@ -58,8 +58,9 @@ Hand-off views
 The hand-off holds, for the partition and the top, the GDS, the LEF abstract, Liberty
 views at the slow, typical and fast corners, the final netlist, the SPEF and the SDC
 of each mode. The views are built by ``make`` from this repository. The partition
-views exist from its placed database. The routed views of both levels come with the
-first full pass and are not part of the hand-off yet.
+is routed, and its GDS, abstract and three Liberty views come from the routed and
+extracted layout (``make lane-final lane-final-views``). The top is not routed yet,
+so its layout views are not part of the hand-off yet.
 
 Figures that rest on the SRAM macros' typical-only Liberty views (the banks and the
 ROB register files) are estimates.

@@ -117,10 +117,10 @@ The two segments of a phase differ by one flop at most, but the four groups are 
 of equal size, so the top chains differ by up to 51 flops (2%). Equal top chains
 would need flops moved between register groups in the RTL.
 
-The table was made by the stitch script on the top's scan-swapped database before
-placement (sha256 starting ``834fc9a25b69``), with the partition map above. The
-segment sizes hold for any placement of the same netlist, and only the order inside a
-segment changes.
+The table was made by ``make top-stitch`` on the top's placement on the 25 um band
+(run ``runs/top_route_trial_2.rst``), with the partition map above. The segment sizes
+hold for any placement of the same netlist, and only the order inside a segment
+changes.
 
 =====  =====  =======  ==========================================================================
 Chain  Flops  Inverts  Segments in order (phase, flops)
@@ -198,10 +198,9 @@ Both levels then run the same checks.
 Results
 -------
 
-These runs used the partition placement ``add1a337275a`` and the top's scan-swapped
-database ``834fc9a25b69`` of the tables above. The top netlist came from the stitch
-script on that unplaced database, so its chain order is not yet the placed one, but
-its connections, phases and segment sizes are.
+The first runs used the partition placement ``add1a337275a`` and the top's
+scan-swapped database ``834fc9a25b69`` of an earlier session, before the top was
+stitched on a placed database.
 
 ===========================================================  ====================
 Run                                                          Result
@@ -218,5 +217,7 @@ bypassed flop shortens chain 5 to 454 flops with the opposite polarity, which th
 flush reports. The partition run takes under 2 minutes, most of it in the Verilator
 build. The top run takes 13 minutes, of which the simulation is about 200 s.
 
-Neither level has run on its final netlist yet, and the top has not yet been
-stitched on a placed database.
+On the routed partition of ``runs/lane_route_signoff_2.rst``, ``make scan-flush-lane
+SCAN_FLUSH_LANE_NETLIST=build/nse_lane/9_final.v`` ran on the final netlist (sha256
+starting ``589781834434``) with the chain map above: 48 passed, 0 failed, every
+chain's length and polarity as in the map. The top has no final netlist yet.

@@ -18,6 +18,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`top_cts_grt_trial`            global rt.  -18.3     -31.2    -8.1    17,197    \-     4,181 um2
 :doc:`top_band`                     global rt.  \-        \-       \-      347       \-     4,179 um2
 :doc:`lane_route_signoff_2`         sign-off    +7.0      0        -13.3   0         0      3,522 um2
+:doc:`top_route_trial_2`            global rt.  -6.1      -23.4    -17.1   4,121     \-     4,205 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs

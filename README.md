@@ -7,13 +7,14 @@ through a crossbar, and emit up to eight tuples (index, value, row tag, last) a 
 list order. It is built in ASAP7 for 1.0 GHz at SS with staggered-shift scan, as a
 partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse`.
 
-![placed top](runs/pictures/top_place.png)
+![partition, routed](runs/pictures/lane_route_2.png)
 
-The design is **not signed off**. RTL, bench and constraints are in place, both levels
-are placed, and the partition is routed to GDS and has run whole through sign-off
-once. The top has its clock trees, but its global route overflows over the central
-banks. The repair of the partition's misses and a new placement of the top's return
-logic come next. What is open is listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and its whole
+sign-off run is open only on one pending miss (hold in shift and capture at FF, on
+input-port paths). The top is placed on a 25 um crossbar band with its clock trees
+built, but its global route still leaves 4,121 overflow in the middle of the band, so
+it has no routed database, GDS or sign-off run yet. What is open is listed below and
+in `signoff/pending`.
 
 ## Targets
 
@@ -21,23 +22,33 @@ logic come next. What is open is listed below and in `signoff/pending`.
 |---|---|---|---|
 | Sustained tuples per 1,000 cycles | at least 8000 | 8000 (RTL) | `runs/rtl_bench_mutants.rst`, 4637f3b |
 | Gather latency, issue to port | at most 11 cycles | 10 (RTL) | same |
-| Line and branch coverage | at least 90% | 100% and 99.6% | same |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | same |
-| Partition cells | about 24,000 | 24,506 synthesized | `runs/lane_trial_place.rst`, 23c01e0 |
-| Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected) | `runs/top_trial_place.rst`, 0c67451 |
-| Placed cells, whole block | about 112,000 | 122,323 (4 x 23,601 + 27,919, no taps) | both placement records |
-| Partition setup slack at placement, SS | at least -50 ps | +20.3 ps (ideal clocks) | `runs/lane_trial_place.rst` |
-| Top setup slack at placement, SS | at least -50 ps | +17.2 ps (ideal clocks) | `runs/top_trial_place.rst` |
-| Top static IR drop, floorplan estimate | at most 2.0% | 1.63% VDD, 1.61% VSS | `runs/top_trial_floorplan_ir.rst` |
-| SLVT share of cells | at most 28% | 8.9% at placement | both placement records |
-| Partition routed: DRC, LVS, routing, IR | pass | pass; IR 0.30% of its 0.4% share | `runs/lane_route_signoff.rst`, 5a0fa69 |
-| Partition setup slack, routed, SS | 0 | -2.4 ps (3 endpoints) | same |
-| Partition hold, routed, all modes | 0 | func +6.8 ps at FF; shift and capture -76.2 ps at SS | same |
-| Top global route overflow | 0 | 17,197 | `runs/top_cts_grt_trial.rst`, d350067 |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL (misses in `signoff/pending`); top not run yet | `runs/lane_route_signoff.rst` |
+| Line and branch coverage (in CI) | at least 90% | 100% and 99.7% | CI step top-function, ec6ce5c |
+| Mutants caught | 26 of 30 and 14 of 20 | pass | `runs/lane_route_signoff_2.rst` |
+| Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
+| Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,016 placed with repair | `runs/top_route_trial_2.rst`, 17044a0 |
+| Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
+| Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82 |
+| Partition hold, routed, func | 0 | +6.1 ps at FF | same |
+| Partition hold, routed, shift and capture | 0 | -13.3 ps at FF, -2.5 ps at TT (144 input-port paths) | same |
+| Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift run `build/signoff/nse_lane-shift`, 948d26b |
+| Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
+| Top setup slack after the trees, SS | 0 | -6.1 ps (flow estimate, placement wires) | `runs/top_route_trial_2.rst` |
+| Top hold after the trees, FF | 0 | -17.1 ps (flow estimate) | same |
+| Top hold buffers | under 10% of cell area | 2.81% | same |
+| Top global route overflow | 0 | 4,121 | same |
+| Top static IR, floorplan estimate | at most 2.0% | 2.27% VDD, 2.15% VSS (25 um band) | `runs/top_trial_floorplan_ir.rst` |
+| SLVT share of cells | at most 28% | 7.2% (partition, routed) | `runs/lane_route_signoff_2.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition open on the pending hold; top not run | `runs/signoff.csv` |
 
-The placement figures come with ideal clocks and estimated wires. Figures that rest
-on the SRAM macros' typical-only Liberty views are estimates.
+Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
+top's flow figures come from OpenROAD's own estimates, not from sign-off.
+
+## RTL freeze
+
+The RTL is frozen at commit cd4f22b (`rtl/` and `models/` as of that commit). No run
+of this pass called for an RTL change: the partition's misses and the top's
+congestion were closed or are being closed in the flow. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -65,44 +76,58 @@ comes from the flow's platform folder and nothing of it is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing check that `.ci/run` calls: reference model, sign-off function groups with mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
+| `make ci` | The landing check that `.ci/run` calls: reference model, sign-off function groups with coverage and mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
 | `make bench` | The bench on the RTL through `signoff` |
 | `make model` | The Murphi models and the reference model |
 | `make lane-place`, `make top-place` | Each level to a placed database under `build/` |
+| `make lane-final lane-final-views` | The partition routed, its setup ECO, GDS and one timing view a corner |
+| `make top-grt nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to global routing |
+| `make signoff` | Both levels to GDS, `signoff` at each level in both workloads, then `make own-checks` (hours, outside CI) |
+| `make scan-flush-lane`, `make own-checks` | Shift simulation of the partition; the project's own checks on the final layouts |
 
 `build/` is a plain folder in a fresh checkout. Every stage reruns only when the
 content of its inputs changes.
 
 ## Closed and open
 
-Closed at this stage: the specification and its review table, the reference model and
-the protocol models, the full RTL of both levels, the bench with both locked goals met
-on the RTL, coverage and mutants, the constraints of every mode, both levels placed on
-the designed floorplans within the trial goal, the floorplanned top grid under its IR
-share, and the partition routed to GDS with DRC, LVS, routing, IR and power passing in
-its first whole sign-off run.
+Closed: the specification and its review table, the reference and protocol models,
+the RTL of both levels (frozen), the bench with both locked goals met on the RTL,
+coverage in CI, mutants, the constraints of every mode, the partition routed to GDS
+with setup, slew, port buffers, DRC, LVS, routing, equivalence, gate-level runs,
+crossings, power and IR of both workloads passing in its whole sign-off run, and its
+shift simulation on the final netlist (48 checks, every chain's length and polarity).
 
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The partition's misses from its first sign-off run: setup -2.4 ps at SS, shift and
-  capture hold -76.2 ps on the scan inputs of four chain heads, slew on one net, one
-  port without a buffer, and gate-level runs, which failed on crossbar assertions
-  before reset (the assertions now wait for the reset; not rerun yet). The first ECO
-  trial diverged in detailed routing (`runs/lane_eco_trial.rst`).
-- The top's global route overflows (17,197) over the central banks, because the return
-  logic was placed in the middle of the band (review finding R9,
-  `runs/top_cts_grt_trial.rst`). The next placement puts each port's return logic
-  beside its lane and the lane clock muxes beside their lanes.
-- Then routing, GDS and the whole sign-off run of the top, the project's own checks on
-  the final layouts (flat timing, shift simulation on the final netlists, skew between
-  each lane's two clock ports, Vt mix and hold-buffer area), IR for the shift workload,
-  and RTL freeze with coverage in CI.
-- The top's eight chains are balanced only to within 51 flops (2,347 to 2,398), because
-  the four register groups differ in size.
+- The top's global route leaves 4,121 overflow in the middle of the band, under and
+  over banks 3 and 4 (`runs/top_route_trial_2.rst`). A routability-driven placement
+  took it down by only 16% before the trees, so the next round works on the middle of
+  the band itself. Until the route clears, the top has no routed database,
+  GDS, sign-off run, flat timing, skew check on the final layout, or shift simulation
+  on its final netlist.
+- Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
+  only make snapshot reads fresher than the specification requires and change no
+  port behaviour that it defines; the torn-word hazard of 92 is for the crossing
+  check. The bench now catches mutants 26, 97, 106 and 108 of the same draw (by hand,
+  on mutated copies of the RTL); the partition's mutant score has not been rerun.
+- The partition misses hold in shift and capture by 13.3 ps at FF on 144 input-port
+  paths. The capture-mode hold repair meets them after the tree, and the func repair
+  at global route takes the margin back; a capture-mode hold repair after global
+  route comes next. Changing the partition reruns the whole top, so it waits for the
+  top's route.
+- The top's floorplan IR estimate reads 2.27% on the 25 um band, over its 2.0% share.
+  Sign-off's `ir` on the routed top decides; the bank gaps can take more power metal.
+- The top's eight chains are balanced only to within 51 flops (2,347 to 2,398),
+  because the four register groups differ in size.
+- `make signoff` has not yet run from a clean checkout to the end, because the top
+  does not route yet. The partition's results came from its stages in the working
+  tree, whose stamps are content digests of the committed inputs.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
+- Sign-off adds the requirements' macro powers on top of each macro's Liberty power,
+  so the power and IR figures count the macros high.
 - The locked planned sizes (48,000 cells for the partition, 32,000 for the top) are
   twice the requirements' 24,000 and 16,000, so sign-off's size bar is looser than the
   requirements. The row `planned_cells_lock` in `signoff/pending` keeps this visible.
