@@ -32,8 +32,9 @@ First review
      - ``capture``, which checks the frame pattern at the ports on the RTL; the shift
        simulation (``make scan-flush-top``) with a capture between two loads and
        ``scan_en`` moved to every test-clock cycle of the frame, run on the
-       partition's final netlist (48 checks pass) and on the top's stitched netlist;
-       the top's final netlist and its capture-mode timing wait for its route.
+       partition's final netlist (48 checks pass) and on the top's netlist stitched
+       on its placement with the final partition netlists (157 pass); the top's
+       final netlist and its capture-mode timing wait for its route.
    * - R2
      - A packet sent in the first ring cycle after reset loses its header to the
        synchronizer, and a data byte is taken as a header, which can write

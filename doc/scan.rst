@@ -220,4 +220,9 @@ build. The top run takes 13 minutes, of which the simulation is about 200 s.
 On the routed partition of ``runs/lane_route_signoff_2.rst``, ``make scan-flush-lane
 SCAN_FLUSH_LANE_NETLIST=build/nse_lane/9_final.v`` ran on the final netlist (sha256
 starting ``589781834434``) with the chain map above: 48 passed, 0 failed, every
-chain's length and polarity as in the map. The top has no final netlist yet.
+chain's length and polarity as in the map. ``make scan-flush-top`` then ran the top's
+netlist stitched on its placement on the 25 um band (sha256 starting
+``e54d3fbde05c``) with that final partition netlist in each lane: 157 passed,
+0 failed, including the captures with ``scan_en`` moved through every cycle of the
+frame and the edge limit (at most 25.2% of the 19,001 scan flops on one edge). The top
+has no final netlist yet.

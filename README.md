@@ -94,8 +94,10 @@ Closed: the specification and its review table, the reference and protocol model
 the RTL of both levels (frozen), the bench with both locked goals met on the RTL,
 coverage in CI, mutants, the constraints of every mode, the partition routed to GDS
 with setup, slew, port buffers, DRC, LVS, routing, equivalence, gate-level runs,
-crossings, power and IR of both workloads passing in its whole sign-off run, and its
-shift simulation on the final netlist (48 checks, every chain's length and polarity).
+crossings, power and IR of both workloads passing in its whole sign-off run, its
+shift simulation on the final netlist (48 checks, every chain's length and polarity),
+and the top's shift simulation on its placed, stitched netlist with the final
+partition netlists (157 checks, busiest edge 25.2% of the scan flops).
 
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
