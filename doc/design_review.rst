@@ -135,8 +135,10 @@ Second review
      - The partition times the paths between its two trees with up to 30 ps between
        the ports in shift and capture. The top keeps the two ports of every lane
        within 30 ps.
-     - Partition shift and capture SDC (source latency on the ports), and the
-       project's skew script at the top at every corner (first full pass).
+     - Partition shift and capture SDC (source latency on the ports); the top's trees
+       give the two ports of every lane within 0.4 ps in shift and capture at SS and
+       FF (``runs/top_route_trial_2.rst``); the project's skew script on the final
+       layouts waits for the top's route.
    * - S3
      - A short last window leaves the fill pointer at 1,000, and the next window's
        first value lands at offset 1,000.

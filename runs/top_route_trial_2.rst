@@ -43,6 +43,18 @@ repair the stage read::
     max slew violations 59
     hold buffers 1164, 118.3 um2, 2.81% of 4204.9 um2 cell area (limit 10%)
 
+In shift and capture, where one phase clock feeds both ports of a lane through two
+muxes, ``make top-cts-modes`` (one session a mode and corner on this tree) gives the
+two ports of every lane within 0.4 ps at SS and FF, against the 30 ps that the
+partition's SDC allows::
+
+    shift at slow (ps, rising edge, midway between early and late)
+    lane     clock               clk   ring_clk difference
+    u_lane0  shift_ph3         253.6      254.0        0.4
+    u_lane1  shift_ph2         300.1      300.1       -0.0
+    u_lane2  shift_ph1         290.9      290.9       -0.0
+    u_lane3  shift_ph0         324.0      324.0       -0.0
+
 The worst setup path is ``desc3_data[11]`` into ``u_desc_slice3`` and the worst hold
 path ``desc3_valid`` into the same slice. Group trees 0 and 3 have 109 and 120 ps of
 skew at SS, the others under 45 ps.
