@@ -116,6 +116,12 @@ The routability-driven placer spread the middle of the band a little and gave ba
 not cure it: the middle of the band carries the bank buses' busiest cut and holds
 the allocator and windows that every lane's requests reach.
 
+A third trial put a placement blockage at 25% density over the band between x = 110
+and 190 um before global placement. Its legal placement failed ``check_placement``
+(``DPL-0004``, 161 cells, the taps and the fixed lane muxes under the blockage among
+them), so it was not routed; a soft blockage or cell padding is the way to try it
+again.
+
 What follows
 ------------
 
