@@ -23,21 +23,21 @@ in `signoff/pending`.
 | Sustained tuples per 1,000 cycles | at least 8000 | 8000 (RTL) | `runs/rtl_bench_mutants.rst`, 4637f3b |
 | Gather latency, issue to port | at most 11 cycles | 10 (RTL) | same |
 | Line and branch coverage (in CI) | at least 90% | 100% and 99.7% | CI step top-function, ec6ce5c |
-| Mutants caught | 26 of 30 and 14 of 20 | pass | `runs/lane_route_signoff_2.rst` |
+| Mutants caught | 26 of 30 and 14 of 20 | partition draw 28 of 30 and 15 of 20; top's draw passes in CI | `runs/lane_route_signoff_2.rst`, bb0cb82 |
 | Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
 | Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,016 placed with repair | `runs/top_route_trial_2.rst`, 17044a0 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
 | Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82 |
 | Partition hold, routed, func | 0 | +6.1 ps at FF | same |
 | Partition hold, routed, shift and capture | 0 | -13.3 ps at FF, -2.5 ps at TT (144 input-port paths) | same |
-| Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift run `build/signoff/nse_lane-shift`, 948d26b |
+| Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift workload run with `-D workload=shift`, bb0cb82 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
 | Top setup slack after the trees, SS | 0 | -6.1 ps (flow estimate, placement wires) | `runs/top_route_trial_2.rst` |
 | Top hold after the trees, FF | 0 | -17.1 ps (flow estimate) | same |
 | Top hold buffers | under 10% of cell area | 2.81% | same |
 | Top global route overflow | 0 | 4,121 | same |
 | Top static IR, floorplan estimate | at most 2.0% | 2.27% VDD, 2.15% VSS (25 um band) | `runs/top_trial_floorplan_ir.rst` |
-| SLVT share of cells | at most 28% | 7.2% (partition, routed) | `runs/lane_route_signoff_2.rst` |
+| SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition open on the pending hold; top not run | `runs/signoff.csv` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
