@@ -112,6 +112,29 @@ proc plan_return_cells { block q } {
   return [dict merge $cells $gates]
 }
 
+# An inverter or buffer whose every load is a lane pin
+proc plan_lane_follower { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isSequential] || ![regexp {^(INV|BUF)} [$master getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] < 2 } {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if { $load != $iterm && [[[$load getInst] getMaster] getName] != "nse_lane" } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Return logic of each lane moved after global placement into a box in the
 # band over the lane's return pins, keeping the arrangement that global
 # placement gave it. The placer's own regions were tried first: on this
@@ -185,10 +208,35 @@ proc plan_return_boxes { block } {
       set moved [expr { $moved + abs($nx - $x) + abs($ny - $y) }]
       $inst setLocation $nx $ny
     }
+    # Output inverters and buffers between the return registers and the lane
+    # pins follow their register. Left where global placement put them, they
+    # made 256 of the 1,732 nets that cross the middle of the band.
+    set followers 0
+    foreach inst $cells {
+      if { ![[$inst getMaster] isSequential] } {
+        continue
+      }
+      lassign [$inst getLocation] rx ry
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set follower [$load getInst]
+          if { $load == $iterm || ![plan_lane_follower $follower] } {
+            continue
+          }
+          $follower setLocation $rx $ry
+          incr followers
+        }
+      }
+    }
+
     set box_area [expr { double($x1 - $x0) * ($y1 - $y0) }]
     lappend summary [format "lane %d: box (%.2f, %.2f) to (%.2f, %.2f), %d cells fill %.0f%%, moved %.1f um on average" \
       $k [plan_um $x0] [plan_um $y0] [plan_um $x1] [plan_um $y1] [llength $cells] \
       [expr { 100 * $area / $box_area }] [plan_um [expr { $moved / max(1, [llength $cells]) }]]]
+    lappend summary "lane $k: $followers output inverters and buffers beside their registers"
   }
   foreach line $summary {
     puts "Return logic $line"
