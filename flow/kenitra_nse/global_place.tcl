@@ -44,6 +44,19 @@ plan_lane_clock_muxes $block
 
 global_placement -timing_driven -density $density
 
-plan_return_boxes $block
+set return_cells [plan_return_boxes $block]
+
+# Second pass around the return boxes
+# The rest of the band is spread again with the return logic held in its
+# boxes. After the move alone, the allocator and windows sat on top of lane
+# 2's box in the middle of the band, and global route before the trees left
+# 376 overflow there; after this pass it left 10 (runs/top_route_3.rst).
+foreach inst $return_cells {
+  $inst setPlacementStatus FIRM
+}
+global_placement -timing_driven -skip_initial_place -density $density
+foreach inst $return_cells {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $::env(BUILD_DIR)/5_1_gpl.odb

@@ -161,6 +161,7 @@ proc plan_return_boxes { block } {
   set side [plan_dbu $::env(RETURN_BOX_SIDE)]
 
   set summary {}
+  set moved_cells {}
   foreach k {0 1 2 3} {
     set lane [$block findInst u_lane$k]
     set x0 1e12
@@ -207,6 +208,7 @@ proc plan_return_boxes { block } {
       set ny [expr { round($y0 + ($y - $cy0) / $height * ($y1 - $y0 - [$master getHeight])) }]
       set moved [expr { $moved + abs($nx - $x) + abs($ny - $y) }]
       $inst setLocation $nx $ny
+      lappend moved_cells $inst
     }
     # Output inverters and buffers between the return registers and the lane
     # pins follow their register. Left where global placement put them, they
@@ -241,6 +243,7 @@ proc plan_return_boxes { block } {
   foreach line $summary {
     puts "Return logic $line"
   }
+  return $moved_cells
 }
 
 # Lane clock muxes of nse_test_ctrl on the first free sites of the row over

@@ -86,7 +86,8 @@ $(eval $(call openroad_stage,top-scan,top-pdn,kenitra_nse,4_scan, \
   flow/kenitra_nse/scan_swap.tcl,$(kenitra_nse_BUILD)/3_pdn.odb $(kenitra_nse_BUILD)/1_synth.sync.txt))
 
 $(eval $(call openroad_stage,top-gpl,top-scan,kenitra_nse,5_1_gpl, \
-  flow/kenitra_nse/global_place.tcl,flow/kenitra_nse/scan_enable.tcl $(kenitra_nse_BUILD)/4_scan.odb \
+  flow/kenitra_nse/global_place.tcl,flow/kenitra_nse/scan_enable.tcl flow/kenitra_nse/placement_plan.tcl \
+  $(kenitra_nse_BUILD)/4_scan.odb \
   $(kenitra_nse_VIEWS)))
 
 $(eval $(call openroad_stage,top-place,top-gpl,kenitra_nse,5_2_place, \
