@@ -49,12 +49,31 @@ puts "Global route: overflow $overflow after $::env(GRT_ITERATIONS) rounds"
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Routing Congestion} true} $reports/7_grt_congestion.png
 
-# Repair on the routed estimate
-# Nets that repair touches are routed again incrementally.
+# Repair on a scaled estimate
+# Repair with incremental rerouting took over 25 minutes in repair_design
+# alone on this design without finishing, because every buffer it placed
+# re-ran the maze router in the band. The repair runs instead on the
+# placement estimate with the signal wire RC scaled by GRT_WIRE_SCALE, which
+# stands for the detours that global route adds, then the whole design is
+# routed again. On the first route of this placement the worst setup path
+# had 1.5 to 2 times its estimated wire load on the routed estimate.
 estimate_parasitics -global_routing
 top_timing_summary $reports/7_grt_pre_repair.rpt "global route, before repair"
+worst_path_reports $reports/7_grt_pre_repair
 
-global_route -start_incremental
+set stream [open $::env(SET_RC_TCL)]
+set rc_lines [read $stream]
+close $stream
+if { ![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_lines -> \
+        wire_resistance wire_capacitance] } {
+  error "no set_wire_rc -signal line in $::env(SET_RC_TCL)"
+}
+set scale $::env(GRT_WIRE_SCALE)
+set_wire_rc -signal -resistance [expr { $wire_resistance * $scale }] \
+  -capacitance [expr { $wire_capacitance * $scale }]
+estimate_parasitics -placement
+top_timing_summary $reports/7_grt_scaled.rpt "scaled placement estimate, before repair"
+
 repair_design
 set before [instance_names]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
@@ -65,10 +84,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_buffers [new_instances $after_setup]
 detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/7_grt_congestion_post_repair.rpt
-set overflow [congestion_overflow $reports/7_grt_congestion_post_repair.rpt]
 check_placement -verbose
+set_top_rc
+
+# Route again
+global_route -congestion_report_file $reports/7_grt_congestion_post_repair.rpt \
+  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+set overflow [congestion_overflow $reports/7_grt_congestion_post_repair.rpt]
+puts "Global route after repair: overflow $overflow after $::env(GRT_ITERATIONS) rounds"
 
 # Antennas
 # The technology LEF of ASAP7 has no antenna rules and the kit no diode, so
