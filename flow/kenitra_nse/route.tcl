@@ -29,9 +29,11 @@ load_top $::env(BUILD_DIR)/7_grt.odb 1
 # Route
 detailed_route -output_drc $reports/8_route_drc.rpt \
   -output_maze $::env(BUILD_DIR)/logs/8_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 10 -verbose 1
+
+# The routed database is kept before fill, so that a failure after it does
+# not cost another detailed route.
+write_db $::env(BUILD_DIR)/8_1_droute.odb
 
 # Router's violations
 set violations 0
@@ -45,10 +47,14 @@ if { [file exists $reports/8_route_drc.rpt] } {
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires over them.
 set fillers {}
-foreach master [get_lib_cells -quiet {*/FILLER_ASAP7_75t_* */FILLERxp5_ASAP7_75t_*}] {
-  lappend fillers [get_name $master]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [regexp {^FILLER(xp5)?_ASAP7_75t_[A-Z]+$} [$master getName]] } {
+      lappend fillers [$master getName]
+    }
+  }
 }
-filler_placement [lsort -unique $fillers]
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
