@@ -102,8 +102,10 @@ First review
        global route showed 1,100 to 1,650 nets across each cut, so the band grew to
        25 um and each lane's return logic sits in a box over its lane.
      - Global route of the top with no overflow, congestion map in the run record.
-       Not met yet: 4,121 overflow in the middle of the band after the trees
-       (``runs/top_route_trial_2.rst``).
+       Nearly met: 4,121 overflow after the trees in ``runs/top_route_trial_2.rst``,
+       32 in ``runs/top_route_3.rst`` once the return registers' output inverters
+       followed them into the lane boxes and the rest of the band was placed again
+       around the boxes (1,732 nets across the middle cut before, 1,338 after).
 
 Second review
 -------------

@@ -59,3 +59,21 @@ the copy writes the same word. No port shows a difference, which the counters ru
 confirms. It stays listed as a survivor.
 
 Not run here: gate-level simulation, which needs the final netlists.
+
+Partition draw after the bench additions
+----------------------------------------
+
+The partition's own draw was run again at commit aa74029, after the bench checks of
+commit 6ff80b8 (exact idle-row latency, 1,027-neighbor rows, counts over 16 bits),
+with ``signoff run signoff/nse_lane.toml --only mutants``::
+
+    PASS  mutants      2 of 2 items passed, 193 s
+    96.667 % (at least 85), 29 of 30 caught
+    90 % (at least 70), 18 of 20 caught
+    note: survivor 16 (all): rtl/nse_sync.v:14: u_regs.u_snap.u_acknowledge_sync.meta_q inverted
+    note: survivor 91 (control): rtl/nse_ring_snap.v:31: u_regs.u_snap.acknowledge_ring stuck at 0 ...
+    note: survivor 92 (control): rtl/nse_ring_snap.v:68: 'request_core && !acknowledge_q' stuck at 1 ...
+
+That is up from 28 of 30 and 15 of 20 in the whole sign-off run of the routed
+partition. The three survivors sit in the snapshot handshake and only let a
+snapshot read be fresher than the specification requires.
