@@ -4,7 +4,7 @@ Top routed: placement for the band, clock trees and global route
 This run took the top through global routing with almost no overflow for the first
 time, on the views of the routed partition (:doc:`lane_route_signoff_2`), with
 ``make top-final nse_lane_VIEWS_TARGET=lane-final-views`` at 8 threads. Its
-detailed route, GDS and sign-off are in :doc:`top_signoff_1`.
+detailed route did not converge, so there is no GDS or sign-off run of the top yet.
 
 Cause of the overflow
 ---------------------
@@ -104,12 +104,50 @@ Two trial trees in scratch folders did not help. Without ``repair_clock_nets`` t
 insertion rose from 437 to 579 ps and group 0 kept 141 ps of skew. With the repair
 moved ahead of the tree build, 880 tree pins went over the 55 ps slew target.
 
+Detailed route
+--------------
+
+Detailed routing ran at 8 threads and 19 GB. Its first pass left mostly M2
+violations, and the count stopped falling after the second::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0   1710      0    569      0    379      0     71      0     18
+    Metal Spacing      215    864      0   1202      0    484      0     97      0    391
+    Short                0   3839    196   1113     27    933     21    221      9    267
+    eolKeepOut           0   7611      0   1862      0   1928      0    361      0    106
+
+===========  ==========  ===========
+Iteration    Minutes     Violations
+===========  ==========  ===========
+0            18          31,534
+1            23          13,159
+2            19          12,699
+3            over 25     11,579 at 40%
+===========  ==========  ===========
+
+The session ended with the router still running, so no routed database was written.
+The placement explains the plateau. Counted in 10 um squares, the band averages 25%
+cell area, but a few squares near the lane pins hold far more::
+
+    square (um)   cell area   pins   return cells
+    150,120       71.5%       2444   105
+    80,120        65.3%       2135   116
+    150,130       63.3%       3135    16
+    240,120       52.6%       1212   126
+
+These are lane 2's and lane 1's return boxes and the allocator beside lane 2's box.
+The return cells are moved into their boxes without being legalized, the second
+placement pass packs the allocator and windows around them, and legalization then
+crowds the squares nearest the lane pins (31 pins per um2 at 150,130).
+
 Decision
 --------
 
 Detailed routing starts only from a global route close to timing. This run went on
-with -157 ps, with the gate (``ROUTE_MIN_SETUP_PS``) at 200 ps, so that the top has a
-routed layout, a GDS and a whole sign-off run in which every miss is listed. The
-next round works on the group trees: registers assigned to the phase groups by
-place instead of by function would give four compact trees, and the tree nets can
-be routed ahead of the signals.
+with -157 ps, with the gate (``ROUTE_MIN_SETUP_PS``) at 200 ps, so that the top could
+reach a routed layout and a whole sign-off run in which every miss is listed. It did
+not, because the router stalled in the crowded squares. The next round works, in
+order, on the local density of the return boxes and the allocator, on the group
+trees (registers assigned to the phase groups by place instead of by module would
+give four compact trees, and the tree nets can be routed ahead of the signals),
+and then on a global route within 30 ps, which puts the gate back to 30 ps.

@@ -11,10 +11,10 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is routed to GDS and its whole
 sign-off run is open only on one pending miss (hold in shift and capture at FF, on
-input-port paths). The top is placed on a 25 um crossbar band with its clock trees
-built, but its global route still leaves 4,121 overflow in the middle of the band, so
-it has no routed database, GDS or sign-off run yet. What is open is listed below and
-in `signoff/pending`.
+input-port paths). The top now routes globally with 32 overflow on a 25 um crossbar
+band, but its timing on that route is far from met (setup -157 ps, FF hold -108 ps),
+mostly from 240 to 310 ps of skew inside two of its four register-group clock trees.
+What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -23,19 +23,19 @@ in `signoff/pending`.
 | Sustained tuples per 1,000 cycles | at least 8000 | 8000 (RTL) | `runs/rtl_bench_mutants.rst`, 4637f3b |
 | Gather latency, issue to port | at most 11 cycles | 10 (RTL) | same |
 | Line and branch coverage (in CI) | at least 90% | 100% and 99.7% | CI step top-function, ec6ce5c |
-| Mutants caught | 26 of 30 and 14 of 20 | partition draw 28 of 30 and 15 of 20; top's draw passes in CI | `runs/lane_route_signoff_2.rst`, bb0cb82 |
+| Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20; top's draw passes in CI | `runs/rtl_bench_mutants.rst`, aa74029 |
 | Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
-| Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,016 placed with repair | `runs/top_route_trial_2.rst`, 17044a0 |
+| Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,171 placed with repair | `runs/top_route_3.rst`, 5de60a5 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
 | Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82 |
 | Partition hold, routed, func | 0 | +6.1 ps at FF | same |
 | Partition hold, routed, shift and capture | 0 | -13.3 ps at FF, -2.5 ps at TT (144 input-port paths) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift workload run with `-D workload=shift`, bb0cb82 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack after the trees, SS | 0 | -6.1 ps (flow estimate, placement wires) | `runs/top_route_trial_2.rst` |
-| Top hold after the trees, FF | 0 | -17.1 ps (flow estimate) | same |
-| Top hold buffers | under 10% of cell area | 2.81% | same |
-| Top global route overflow | 0 | 4,121 | same |
+| Top setup slack, global route, SS | 0 | -157.4 ps (flow estimate on the global route) | `runs/top_route_3.rst`, 5de60a5 |
+| Top hold, global route, FF | 0 | -107.5 ps (flow estimate) | same |
+| Top hold buffers | under 10% of cell area | 3.04% after the trees | same |
+| Top global route overflow | 0 | 32 after repair (4,121 in `runs/top_route_trial_2.rst`) | same |
 | Top static IR, floorplan estimate | at most 2.0% | 2.27% VDD, 2.15% VSS (25 um band) | `runs/top_trial_floorplan_ir.rst` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition open on the pending hold; top not run | `runs/signoff.csv` |
@@ -81,7 +81,7 @@ comes from the flow's platform folder and nothing of it is copied here.
 | `make model` | The Murphi models and the reference model |
 | `make lane-place`, `make top-place` | Each level to a placed database under `build/` |
 | `make lane-final lane-final-views` | The partition routed, its setup ECO, GDS and one timing view a corner |
-| `make top-grt nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to global routing |
+| `make top-final nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to its routed database and GDS |
 | `make signoff` | Both levels to GDS, `signoff` at each level in both workloads, then `make own-checks` (hours, outside CI) |
 | `make scan-flush-lane`, `make own-checks` | Shift simulation of the partition; the project's own checks on the final layouts |
 
@@ -102,22 +102,33 @@ partition netlists (157 checks, busiest edge 25.2% of the scan flops).
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top's global route leaves 4,121 overflow in the middle of the band, under and
-  over banks 3 and 4 (`runs/top_route_trial_2.rst`). A routability-driven placement
-  took it down by only 16% before the trees, so the next round works on the middle of
-  the band itself. Until the route clears, the top has no routed database,
-  GDS, sign-off run, flat timing, skew check on the final layout, or shift simulation
-  on its final netlist.
+- The top routes globally with 32 overflow (`runs/top_route_3.rst`), but on that
+  route its setup is -157 ps and its FF hold -108 ps. Most of it is clock skew inside
+  the register-group trees (308 and 240 ps in groups 0 and 3 on the routed estimate),
+  because each phase group takes whole modules from every part of the band (group 0
+  reaches from the configuration registers at the west edge to the windows in the
+  middle). The data wires of the allocator also run 1.5 to 2 times their placement
+  estimate. The next round groups the top's registers by place and routes the tree
+  nets ahead of the signals.
+- The top's detailed route was started from that global route, with the entry gate
+  at 200 ps so that the first whole pass could reach sign-off, and did not converge
+  in this session: 31,534 router violations after the first pass, 13,159 and 12,699
+  after the next two, mostly M2 end-of-line and short violations. The band holds
+  10 um squares at 63% to 72% cell area with up to 31 pins per um2 (over lane 2's
+  return box and the allocator beside it, and over lane 1's box), against 25% on
+  average. Until the top is routed it has no GDS, sign-off run, flat timing, skew
+  check on the final layout, or shift simulation on its final netlist.
 - Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
   only make snapshot reads fresher than the specification requires and change no
   port behaviour that it defines; the torn-word hazard of 92 is for the crossing
   check. The bench now catches mutants 26, 97, 106 and 108 of the same draw (by hand,
-  on mutated copies of the RTL); the partition's mutant score has not been rerun.
+  on mutated copies of the RTL), and the partition's draw, run again after those
+  checks, catches 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`).
 - The partition misses hold in shift and capture by 13.3 ps at FF on 144 input-port
   paths. The capture-mode hold repair meets them after the tree, and the func repair
-  at global route takes the margin back; a capture-mode hold repair after global
-  route comes next. Changing the partition reruns the whole top, so it waits for the
-  top's route.
+  at global route takes the margin back (its setup repair removed 226 buffers). A
+  capture-mode hold repair after global route comes next. Changing the partition
+  reruns the whole top, so it waits for the top's route.
 - The top's floorplan IR estimate reads 2.27% on the 25 um band, over its 2.0% share.
   Sign-off's `ir` on the routed top decides; the bank gaps can take more power metal.
 - The top's eight chains are balanced only to within 51 flops (2,347 to 2,398),
