@@ -108,7 +108,7 @@ Detailed route
 --------------
 
 Detailed routing ran at 8 threads and 19 GB. Its first pass left mostly M2
-violations, and the count stopped falling after the second::
+violations, and the count fell slowly after that::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     EOL                  0   1710      0    569      0    379      0     71      0     18
@@ -122,10 +122,11 @@ Iteration    Minutes     Violations
 0            18          31,534
 1            23          13,159
 2            19          12,699
-3            over 25     11,579 at 40%
+3            49          7,873
 ===========  ==========  ===========
 
-The session ended with the router still running, so no routed database was written.
+The router was still running when the session ended, so no routed database was
+written.
 The placement explains the plateau. Counted in 10 um squares, the band averages 25%
 cell area, but a few squares near the lane pins hold far more::
 
@@ -139,6 +140,32 @@ These are lane 2's and lane 1's return boxes and the allocator beside lane 2's b
 The return cells are moved into their boxes without being legalized, the second
 placement pass packs the allocator and windows around them, and legalization then
 crowds the squares nearest the lane pins (31 pins per um2 at 150,130).
+
+Wider return boxes
+------------------
+
+A trial in a scratch folder placed the same netlist with each return box 10 um
+wider than the lane's return pins on each side instead of 3 um (lane 2's box 40.6 um
+wide instead of 26.6 um), and judged it like the placements above:
+
+=====================================  ==============  ==============
+Figure                                 3 um (this run) 10 um
+=====================================  ==============  ==============
+Fullest 10 um square, cell area        71.5%           56.1%
+Most pins in a 10 um square            3,135           2,648
+Setup at placement, SS                 +55.9 ps        +66.7 ps
+Global route before the trees          10              21
+Wire length (um)                       533,647         531,376
+=====================================  ==============  ==============
+
+The flow now takes ``RETURN_BOX_SIDE`` = 10 and keeps every box inside the core (lane
+0's box reached 1.5 um past the core edge in the trial, which detailed placement
+had absorbed). The trees, global route and detailed route have not been run on it
+yet.
+
+Legalizing the return cells before the second placement pass was also tried and
+made the crowding worse (72.1% in the fullest square, setup +5.1 ps), and a global
+cell padding of one site changed nothing in the placement.
 
 Decision
 --------

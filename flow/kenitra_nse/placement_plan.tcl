@@ -173,8 +173,9 @@ proc plan_return_boxes { block } {
         set x1 [expr { max($x1, [$box xMax]) }]
       }
     }
-    set x0 [expr { $x0 - $side }]
-    set x1 [expr { $x1 + $side }]
+    set core [$block getCoreArea]
+    set x0 [expr { max([$core xMin], $x0 - $side) }]
+    set x1 [expr { min([$core xMax], $x1 + $side) }]
 
     set cells {}
     foreach q [list [expr { 2 * $k }] [expr { 2 * $k + 1 }]] {

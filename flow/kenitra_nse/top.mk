@@ -48,9 +48,11 @@ kenitra_nse_SYNTH_SETTINGS ?= ABC_AREA=0
 # Each lane's return logic sits in a box over its return pins, RETURN_BOX_SIDE
 # wider than them on each side and at most RETURN_BOX_HEIGHT tall. A box of
 # the whole band routed with less overflow than one of 11 um at twice the
-# density (runs/top_band.rst).
+# density (runs/top_band.rst). Boxes 3 um wider than the pins left 10 um
+# squares at 72% cell area, where detailed routing stalled; 10 um wider they
+# peak at 56% (runs/top_route_3.rst).
 kenitra_nse_SETTINGS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BAND_MINIMUM=24 \
-                              RETURN_BOX_SIDE=3 RETURN_BOX_HEIGHT=30
+                              RETURN_BOX_SIDE=10 RETURN_BOX_HEIGHT=30
 
 # Synthesis reads only the lane's pins, so new views of the same ports do not
 # rerun it. CI builds the top on the early views; make signoff sets
