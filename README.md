@@ -111,13 +111,16 @@ Open, in the order the next work takes them (each with its figure in
   estimate. The next round groups the top's registers by place and routes the tree
   nets ahead of the signals.
 - The top's detailed route was started from that global route, with the entry gate
-  at 200 ps so that the first whole pass could reach sign-off, and did not converge
-  in this session: 31,534 router violations after the first pass, 13,159 and 12,699
-  after the next two, mostly M2 end-of-line and short violations. The band holds
-  10 um squares at 63% to 72% cell area with up to 31 pins per um2 (over lane 2's
-  return box and the allocator beside it, and over lane 1's box), against 25% on
-  average. Until the top is routed it has no GDS, sign-off run, flat timing, skew
-  check on the final layout, or shift simulation on its final netlist.
+  at 200 ps so that the first whole pass could reach sign-off, and did not finish
+  in this session: 31,534 router violations after the first pass, then 13,159,
+  12,699 and 7,873, mostly M2 end-of-line and short violations, at 20 to 50 minutes
+  a pass. The band held 10 um squares at 63% to 72% cell area with up to 31 pins per
+  um2 (over lane 2's return box and the allocator beside it, and over lane 1's box),
+  against 25% on average. The return boxes are now 10 um wider than the return pins
+  on each side, which brings the fullest square to 56% at placement; the trees and
+  routes have not been run on that placement yet. Until the top is routed it has no
+  GDS, sign-off run, flat timing, skew check on the final layout, or shift
+  simulation on its final netlist.
 - Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
   only make snapshot reads fresher than the specification requires and change no
   port behaviour that it defines; the torn-word hazard of 92 is for the crossing
