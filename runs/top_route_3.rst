@@ -123,6 +123,7 @@ Iteration    Minutes     Violations
 1            23          13,159
 2            19          12,699
 3            49          7,873
+4            40          6,693
 ===========  ==========  ===========
 
 The router was still running when the session ended, so no routed database was

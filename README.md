@@ -113,8 +113,8 @@ Open, in the order the next work takes them (each with its figure in
 - The top's detailed route was started from that global route, with the entry gate
   at 200 ps so that the first whole pass could reach sign-off, and did not finish
   in this session: 31,534 router violations after the first pass, then 13,159,
-  12,699 and 7,873, mostly M2 end-of-line and short violations, at 20 to 50 minutes
-  a pass. The band held 10 um squares at 63% to 72% cell area with up to 31 pins per
+  12,699, 7,873 and 6,693, mostly M2 end-of-line and short violations, at 20 to 50
+  minutes a pass. The band held 10 um squares at 63% to 72% cell area with up to 31 pins per
   um2 (over lane 2's return box and the allocator beside it, and over lane 1's box),
   against 25% on average. The return boxes are now 10 um wider than the return pins
   on each side, which brings the fullest square to 56% at placement; the trees and
