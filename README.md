@@ -129,7 +129,7 @@ Open, in the order the next work takes them (each with its figure in
   checks, catches 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`).
 - The partition misses hold in shift and capture by 13.3 ps at FF on 144 input-port
   paths. The capture-mode hold repair meets them after the tree, and the func repair
-  at global route takes the margin back (its setup repair removed 226 buffers). A
+  at global route takes the margin back (its setup repair removed 226 buffers, not yet traced). A
   capture-mode hold repair after global route comes next. Changing the partition
   reruns the whole top, so it waits for the top's route.
 - The top's floorplan IR estimate reads 2.27% on the 25 um band, over its 2.0% share.
