@@ -161,8 +161,19 @@ Wire length (um)                       533,647         531,376
 
 The flow now takes ``RETURN_BOX_SIDE`` = 10 and keeps every box inside the core (lane
 0's box reached 1.5 um past the core edge in the trial, which detailed placement
-had absorbed). The trees, global route and detailed route have not been run on it
-yet.
+had absorbed). The top was rebuilt on it from the floorplan with the flow of commit b29068a (flow
+estimates, SS unless marked)::
+
+    placement (ideal clocks)   setup WNS +74.1 ps, slew violations 0
+    after the trees            setup WNS +2.8 ps, FF hold WNS +10.3 ps
+                               hold buffers 1115, 2.68% of cell area
+    group tree skew            121.4, 53.2, 91.4 and 115.2 ps
+
+    global route, before repair   overflow 41 after 10 rounds
+                               setup WNS -270.2 ps, FF hold WNS -73.5 ps
+
+The group trees keep their skew, and the global route loses setup as before. The
+repair, the second route and the detailed route were not reached in this session.
 
 Legalizing the return cells before the second placement pass was also tried and
 made the crowding worse (72.1% in the fullest square, setup +5.1 ps), and a global
