@@ -172,8 +172,13 @@ estimates, SS unless marked)::
     global route, before repair   overflow 41 after 10 rounds
                                setup WNS -270.2 ps, FF hold WNS -73.5 ps
 
-The group trees keep their skew, and the global route loses setup as before. The
-repair, the second route and the detailed route were not reached in this session.
+    after repair and a second route   overflow 39
+                               setup WNS -203.4 ps, FF hold WNS -153.0 ps
+
+The group trees keep their skew, and the global route loses more setup and hold
+than on the 3 um boxes (-157.4 and -107.5 ps). The wider boxes relieve the
+crowding that stalled the router, but the timing of the top waits on the group
+trees. The detailed route was not run on this placement in this session.
 
 Legalizing the return cells before the second placement pass was also tried and
 made the crowding worse (72.1% in the fullest square, setup +5.1 ps), and a global
