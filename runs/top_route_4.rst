@@ -1,0 +1,67 @@
+Top, fourth route: group trees with more levels
+===============================================
+
+:doc:`top_route_3` left the top at -157 to -203 ps of setup on its global route,
+with 120 to 260 ps of skew inside the four register-group trees. This record covers
+why the trees came out that way, the tree setting that the flow now uses, and the
+whole pass of the top that followed on it.
+
+Cause of the tree skew
+----------------------
+
+The tree builder clustered each group's 1,000 or so registers into 56 clusters of
+at most 20 registers and 30 um, and then stopped its H-tree after two levels::
+
+    [INFO CTS-0019]  Total number of sinks after clustering: 56.
+    [INFO CTS-0025]     Width:  191.6420.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+    [INFO CTS-0017]     Max level of the clock tree: 2.
+
+Each second-level buffer then drove 14 or 15 cluster buffers spread along the
+band. One of them (``clknet_2_1_0_u_desc_slice0.clk``) had a half-perimeter of
+202 um and 564 um of route guides on the global route, and the leaf buffer at its
+far end saw a 461 ps input slew and gave a 304 ps stage delay. The placement
+estimate hid most of it, because it takes a Steiner tree on M5 while the global
+route detoured.
+
+Trials
+------
+
+Each trial rebuilt the tree stage from the same stitched database (the flow of
+b29068a, return boxes 10 um wider than their pins) and then ran one global route
+without repair, in scratch folders. Skew is at SS over each group's registers.
+
+============================  =========  =================  =========  ========  ==================
+Tree setting                  Tree, SS   Skew after tree    Global     FF hold   Skew on the
+                              setup      (groups 0 to 3)    route WNS  (route)   global route
+============================  =========  =================  =========  ========  ==================
+Clusters of 20 and 30 um      +2.8 ps    121/53/91/115      -270.2     \-        142/57/127/261 [1]_
+Clusters of 10 and 15 um      +8.1 ps    94/80/72/106       -192.6     -23.6     98/99/96/146
+No clustering                 -0.0 ps    79/40/38/61        -202.1     -57.6     77/99/45/105
+============================  =========  =================  =========  ========  ==================
+
+.. [1] after the stage's repair and second route; the first route was not reported
+   by group.
+
+Clusters of 10 registers within 15 um give 106 to 110 cluster buffers a group and
+three or four tree levels. The flow now uses them (``flow/top_back.mk``). Without
+clustering the trees were tighter on the estimate but moved furthest on the route:
+group 1's mean latency went from 419 to 494 ps.
+
+What is left
+------------
+
+With the better trees every one of the twenty worst setup paths on the global route
+is still in the allocator, from a bank or port arbiter to a request window or a
+bank's request stage::
+
+    u_xbar.g_bank_arbiter[4].u_arbiter.above[2]  (group 2, clock at 505 ps)
+      -> u_xbar.g_window[0].u_window.entry_bank[61]  (group 3, clock at 393 ps)
+    data 1029 ps, slack -192.6 ps
+
+The launching and capturing registers sit on different group trees, whose means
+spread by 49 ps on the route against 18 ps after the tree, and the windows sit
+beside their lanes (x = 44 to 279 um) while the arbiters sit mid-band (x = 115 to
+190 um), so the allocator's one-cycle loop crosses the band twice. Keeping the
+allocator in one place, and balancing the group trees on the routed estimate, are
+the next changes. They were not tried in this run.
