@@ -17,7 +17,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # OpenROAD stage of a design
 # $(call openroad_stage,TARGET,PREREQUISITE,DESIGN,STAGE,SCRIPT,INPUTS)
-# DESIGN names the variables DESIGN_BUILD, DESIGN_SDC and DESIGN_SETTINGS.
+# DESIGN names the variables DESIGN_BUILD, DESIGN_SDC and DESIGN_SETTINGS, and
+# DESIGN_OPENROAD where a stage takes another thread count.
 define openroad_stage
 .PHONY: $(1)
 $(1): $(2)
@@ -26,7 +27,7 @@ $(1): $(2)
 	  "$(5) $(6) $(FLOW_SCRIPTS)/load.tcl $$($(3)_SDC) $$($(3)_BUILD)/1_synth.kit.tcl" \
 	  "$$($(3)_SETTINGS)" \
 	  env BUILD_DIR=$$($(3)_BUILD) SDC_FILE=$$($(3)_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
-	      $$($(3)_SETTINGS) $(OPENROAD) $(5)
+	      $$($(3)_SETTINGS) $$(or $$($(3)_OPENROAD),$(OPENROAD)) $(5)
 endef
 
 # Synthesis of a design through ORFS

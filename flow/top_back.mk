@@ -66,9 +66,16 @@ top-cts-modes: top-cts
 # (runs/top_route_3.rst, runs/top_route_4.rst), so that sign-off lists every
 # miss of the routed layout, and the gate stands at 300 until the top's timing
 # is closed at global route.
+#
+# The router took 20 to 50 minutes a pass on the top at 8 threads and had 6,693
+# violations left after five passes (runs/top_route_3.rst). It runs at 12
+# threads, and the first pass stops after ROUTE_END_ITER passes, so that the
+# layout reaches sign-off with what the router has left listed as misses.
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
-top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500
+top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
+                       ROUTE_END_ITER=8
+top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt,top_detail,8_route, \
   $(TOP_SCRIPTS)/route.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/7_grt.odb $(TOP_LANE_VIEW_FILES)))

@@ -27,9 +27,13 @@ if { $grt_overflow > $::env(ROUTE_MAX_OVERFLOW) } {
 load_top $::env(BUILD_DIR)/7_grt.odb 1
 
 # Route
+set route_args {}
+if { [info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) > 0 } {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $reports/8_route_drc.rpt \
   -output_maze $::env(BUILD_DIR)/logs/8_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1 {*}$route_args
 
 # The routed database is kept before fill, so that a failure after it does
 # not cost another detailed route.
