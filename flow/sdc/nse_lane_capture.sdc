@@ -4,10 +4,9 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # The top feeds both clock ports from one phase gate through two muxes and two trees, so one clock stands on both ports.
 create_clock -name capture_clk -period 10000 [get_ports {clk ring_clk}]
-# The top keeps the two port arrivals within 30 ps of each other, so the ring_clk port takes a source latency of -30 to +30 ps against clk.
-# Put on the clock as a whole, the spread also came between an input's delay, which counts from a clk register, and the clk registers that capture it, and cost 30 ps of hold on every north input.
-set_clock_latency -source -early -clock capture_clk -30 [get_ports ring_clk]
-set_clock_latency -source -late -clock capture_clk 30 [get_ports ring_clk]
+# The top keeps the two port arrivals within 30 ps of each other. A source latency of 0 to 30 ps gives every path between the two trees that much skew either way, and the common source takes it back within one tree.
+set_clock_latency -source -early 0 [get_clocks capture_clk]
+set_clock_latency -source -late 30 [get_clocks capture_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
