@@ -47,6 +47,22 @@ register. The early sign-off run on the partition's global placement refused it:
         fail read/shift: ring_clk: set a source latency on the clock, not on a pin or port
         fail read/capture: ring_clk: set a source latency on the clock, not on a pin or port
 
+The partition as it was
+-----------------------
+
+With both trials taken out, the partition was rebuilt from its tree stage at
+be3ee49 and came out as in :doc:`lane_route_signoff_2` (the ECO again went from
+-9.8 to +11.2 ps with 16 swaps). The whole sign-off run at ``-j 3`` took 29
+minutes::
+
+    SIGNOFF OPEN nse_lane (not signed off): 27 passed; open: slack;
+      not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``gatesim`` now passes as well. The figures are those of the earlier run: setup
++7.0 ps at SS, func hold +6.1 ps at FF, shift and capture hold -13.3 ps at FF and
+-2.5 ps at TT, static IR drop 0.307% (function) and 0.042% (shift, ``-D
+workload=shift --only power,ir``).
+
 Next
 ----
 
