@@ -65,3 +65,32 @@ beside their lanes (x = 44 to 279 um) while the arbiters sit mid-band (x = 115 t
 190 um), so the allocator's one-cycle loop crosses the band twice. Keeping the
 allocator in one place, and balancing the group trees on the routed estimate, are
 the next changes. They were not tried in this run.
+
+The whole pass
+--------------
+
+The top was rebuilt from its global placement with ``make top-final
+nse_lane_VIEWS_TARGET=lane-final-views`` at 8 threads, then the route, final and
+GDS stages ran at 12 threads. Its tree and global-route stages read the views of a
+partition build that carried the first trial of :doc:`lane_hold_trials`. That
+build's views differ from the final partition's only in the north inputs' setup
+and hold arcs and in the clock insertion (237.9 against 242.7 ps at SS), so the
+top's trees are balanced 5 ps early against the final partition. The final and
+GDS stages and every sign-off figure below use the final partition's views.
+
+==========================================  =====================  ====================
+Stage                                       Setup, SS              Hold, FF
+==========================================  =====================  ====================
+Placement                                   +51.0 ps               \-
+Tree, before repair                         -14.4 ps               -72.8 ps
+Tree, after repair (1,042 hold buffers)     -9.2 ps                +13.1 ps
+Global route, before repair                 -223.7 ps              \-
+Global route, after repair and a reroute    -122.4 ps              -70.7 ps
+==========================================  =====================  ====================
+
+The global route left 27 overflow before repair and 25 after it. The group trees
+had 115/84/68/113 ps of skew at SS after the tree and 137/76/97/208 ps on the
+global route. The worst setup paths are still the allocator's (``stage_word``,
+``g_bank_arbiter[*].above``, ``g_window[*].entry_bank``), and the worst hold
+paths run from the fill controller and the request stage into the bank slices
+(``g_bank[6].u_slice.enable``, -70.7 ps).

@@ -34,7 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 hold_buffer_report $reports/9_final.rpt $hold_buffers
 worst_path_reports $reports/9_final
-report_cell_usage > $reports/9_final_cells.rpt
+report_cell_usage -file $reports/9_final_cells.rpt
 
 # Picture, without the supply nets that would hide the routing
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
