@@ -94,3 +94,43 @@ global route. The worst setup paths are still the allocator's (``stage_word``,
 ``g_bank_arbiter[*].above``, ``g_window[*].entry_bank``), and the worst hold
 paths run from the fill controller and the request stage into the bank slices
 (``g_bank[6].u_slice.enable``, -70.7 ps).
+
+Detailed route
+--------------
+
+The router ran at 12 threads and stopped after the nine passes (0 to 8) that
+``ROUTE_END_ITER = 8`` allows, 3 hours 17 minutes in all. It converged steadily
+but did not finish:
+
+=====  ==========  =====  ==========
+Pass   Violations  Pass   Violations
+=====  ==========  =====  ==========
+0      28,174      5      2,872
+1      10,830      6      2,539
+2      9,282       7      2,278
+3      4,224       8      2,202
+4      3,288
+=====  ==========  =====  ==========
+
+What is left is spread over M2 to M5::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     79      0     37      0      4      0
+    EOL                  0     99      0     55      0     45      0      8      0      2
+    Metal Spacing        1     84      0     86      0     30      0     26      0     10
+    Short                0    377     26    174      7    112      3     44      0     11
+    eolKeepOut           0    384      0    183      0    265      0     42      0      7
+
+The routed database was filled, extracted and streamed (``9_final``, 9_gds).
+
+.. image:: pictures/top_route_4.png
+
+Routed and extracted, in the flow's own report::
+
+    kenitra_nse routed, extracted
+    slow setup WNS -176.0 ps, TNS -31826.0 ps
+    fast hold WNS -87.3 ps, TNS -1483.6 ps
+    max slew violations 120
+    hold buffers 1222, 123.1 um2, 2.88% of 4273.1 um2 cell area (limit 10%)
+
+Group 3's tree reached 221 ps of skew at SS (570.8 ps at its latest register).
