@@ -136,8 +136,8 @@ reason = "four-phase request and acknowledge of the WIN_BASE write, each through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.u_win_base_wxfer.data_q"]
-reason = "WIN_BASE write word, held from request to acknowledge and taken on the synchronized request"
+from = ["u_top_regs.u_win_base_wxfer.core_wdata"]
+reason = "WIN_BASE write word (the RTL's data_q, named after its output in the netlist), held from request to acknowledge and taken on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -151,7 +151,7 @@ reason = "snapshot word, changed only while the acknowledge is low and copied on
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added in layout"
+reason = "scan flops and chains are added in layout; the scan enable pins hang on the test controller's registered enable, not on the scan_en port, so they are held at 0 for the functional comparison"
