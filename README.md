@@ -11,10 +11,13 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is routed to GDS and its whole
 sign-off run is open only on one pending miss (hold in shift and capture at FF, on
-input-port paths). The top now routes globally with 32 overflow on a 25 um crossbar
-band, but its timing on that route is far from met (setup -157 ps, FF hold -108 ps),
-mostly from 240 to 310 ps of skew inside two of its four register-group clock trees.
-What is open is listed below and in `signoff/pending`.
+input-port paths). The top has its first routed layout and GDS and has run through
+sign-off, with many misses: its detailed route stopped with 2,202 router
+violations, and setup is -176 ps at SS in the crossbar's allocator, whose
+registers sit on four group clock trees with 70 to 220 ps of skew each. What is
+open is listed below and in `signoff/pending`.
+
+![top, first route](runs/pictures/top_route_4.png)
 
 ## Targets
 
@@ -27,18 +30,19 @@ What is open is listed below and in `signoff/pending`.
 | Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
 | Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,171 placed with repair | `runs/top_route_3.rst`, 5de60a5 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
-| Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82 |
+| Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82; the same at be3ee49 (`runs/lane_hold_trials.rst`) |
 | Partition hold, routed, func | 0 | +6.1 ps at FF | same |
 | Partition hold, routed, shift and capture | 0 | -13.3 ps at FF, -2.5 ps at TT (144 input-port paths) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift workload run with `-D workload=shift`, bb0cb82 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, global route, SS | 0 | -157.4 ps (flow estimate on the global route) | `runs/top_route_3.rst`, 5de60a5 |
-| Top hold, global route, FF | 0 | -107.5 ps (flow estimate) | same |
-| Top hold buffers | under 10% of cell area | 3.04% after the trees | same |
-| Top global route overflow | 0 | 32 after repair (4,121 in `runs/top_route_trial_2.rst`) | same |
-| Top static IR, floorplan estimate | at most 2.0% | 2.27% VDD, 2.15% VSS (25 um band) | `runs/top_trial_floorplan_ir.rst` |
+| Top setup slack, routed, SS | 0 | -176.0 ps in func (587 endpoints, allocator) | `runs/top_route_4.rst`, b810689 |
+| Top hold, routed, FF | 0 | -87.3 ps in func, -90.9 ps in shift; -474 ps at SS in capture (scan enable) | same |
+| Top hold buffers | under 10% of cell area | 2.88% (1,222 buffers) | same |
+| Top global route overflow | 0 | 25 after repair | same |
+| Top detailed route | no violation | 2,202 router violations after 9 passes (capped) | same |
+| Top static IR, func and shift workloads | at most 2.0% | 2.303% and 2.031% on VDD | same |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition open on the pending hold; top not run | `runs/signoff.csv` |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN on the pending hold (be3ee49); top FAIL (first routed run) | `runs/lane_hold_trials.rst`, `runs/top_route_4.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -102,25 +106,20 @@ partition netlists (157 checks, busiest edge 25.2% of the scan flops).
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top routes globally with 32 overflow (`runs/top_route_3.rst`), but on that
-  route its setup is -157 ps and its FF hold -108 ps. Most of it is clock skew inside
-  the register-group trees (308 and 240 ps in groups 0 and 3 on the routed estimate),
-  because each phase group takes whole modules from every part of the band (group 0
-  reaches from the configuration registers at the west edge to the windows in the
-  middle). The data wires of the allocator also run 1.5 to 2 times their placement
-  estimate. The next round groups the top's registers by place and routes the tree
-  nets ahead of the signals.
-- The top's detailed route was started from that global route, with the entry gate
-  at 200 ps so that the first whole pass could reach sign-off, and did not finish
-  in this session: 31,534 router violations after the first pass, then 13,159,
-  12,699, 7,873 and 6,693, mostly M2 end-of-line and short violations, at 20 to 50
-  minutes a pass. The band held 10 um squares at 63% to 72% cell area with up to 31 pins per
-  um2 (over lane 2's return box and the allocator beside it, and over lane 1's box),
-  against 25% on average. The return boxes are now 10 um wider than the return pins
-  on each side, which brings the fullest square to 56% at placement; the trees and
-  routes have not been run on that placement yet. Until the top is routed it has no
-  GDS, sign-off run, flat timing, skew check on the final layout, or shift
-  simulation on its final netlist.
+- The top has one routed layout and GDS (`runs/top_route_4.rst`). Its timing is
+  far off: -176 ps of setup at SS, all in the allocator, whose bank and port
+  arbiters sit mid-band while the request windows sit beside their lanes, on four
+  group clock trees that have 70 to 220 ps of skew each. Next come the allocator
+  held in one place and the group trees balanced on the routed estimate; an RTL
+  regrouping of the top's registers by place stays the fallback.
+- The top's detailed route was capped at nine passes for this first pass and left
+  2,202 violations (from 28,174), most of them in the middle of the band, which
+  sign-off's `routing` and `lvs` (60 shorts) list. Its hold misses (-87 ps in func,
+  -91 ps in shift at FF, and -474 ps at SS in capture on the registered scan
+  enable), 120 slew misses, 1,323 unbuffered ports and static IR of 2.303% (func)
+  and 2.031% (shift) against the 2.0% share are in `signoff/pending`.
+- The top's own checks ran on the first routed layout: flat timing fails with the
+  same setup and hold misses. The rest of their figures are in `runs/top_route_4.rst`.
 - Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
   only make snapshot reads fresher than the specification requires and change no
   port behaviour that it defines; the torn-word hazard of 92 is for the crossing
@@ -128,17 +127,18 @@ Open, in the order the next work takes them (each with its figure in
   on mutated copies of the RTL), and the partition's draw, run again after those
   checks, catches 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`).
 - The partition misses hold in shift and capture by 13.3 ps at FF on 144 input-port
-  paths. The capture-mode hold repair meets them after the tree, and the func repair
-  at global route takes the margin back (its setup repair removed 226 buffers, not yet traced). A
-  capture-mode hold repair after global route comes next. Changing the partition
-  reruns the whole top, so it waits for the top's route.
-- The top's floorplan IR estimate reads 2.27% on the 25 um band, over its 2.0% share.
-  Sign-off's `ir` on the routed top decides; the bank gaps can take more power metal.
+  paths. A capture-mode hold repair at global route cost func setup 87.5 ps, and a
+  spread on the `ring_clk` port alone is refused by sign-off's `sdc` check
+  (`runs/lane_hold_trials.rst`). A hold repair with func and capture loaded together
+  comes next.
 - The top's eight chains are balanced only to within 51 flops (2,347 to 2,398),
   because the four register groups differ in size.
-- `make signoff` has not yet run from a clean checkout to the end, because the top
-  does not route yet. The partition's results came from its stages in the working
-  tree, whose stamps are content digests of the committed inputs.
+- `make signoff` has not yet run from a clean checkout to the end. The results here
+  came from stages in the working tree, whose stamps are content digests of the
+  committed inputs. The top's tree and global-route stages read the views of a
+  partition build from the first hold trial, which differ from the final
+  partition's in the north inputs' arcs and by 5 ps of clock insertion; a rebuild
+  from a clean checkout redoes them on the final views.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
