@@ -134,3 +134,76 @@ Routed and extracted, in the flow's own report::
     hold buffers 1222, 123.1 um2, 2.88% of 4273.1 um2 cell area (limit 10%)
 
 Group 3's tree reached 221 ps of skew at SS (570.8 ps at its latest register).
+
+Sign-off
+--------
+
+``signoff run signoff/kenitra_nse.toml -j 10`` ran whole on this layout in 30
+minutes, with the partition's final views and GDS::
+
+    SIGNOFF FAIL kenitra_nse (not signed off): 18 passed; failed: equiv, rtl,
+      crossings, routing, ir, drc, lvs, slack, clocks, electrical, record;
+      open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+==========================  ==========================================================
+Check                       Result
+==========================  ==========================================================
+slack                       setup -176.0 ps at SS in func (587 endpoints, allocator);
+                            hold -87.3 ps at FF in func, -90.9 ps in shift; capture
+                            -1.30 ns setup and -474 ps hold at SS from the registered
+                            scan enable
+electrical                  120 pins over the slew limit at SS; 1,323 unbuffered ports
+routing, lvs, drc           2,202 router violations; 60 shorts; 165 DRC markers in 9
+                            rules, in the middle of the band
+ir                          2.303% on VDD (func, 213.2 mW), 2.031% (shift, 158.5 mW,
+                            ``-D workload=shift --only power,ir``); the share is 2.0%
+clocks                      6 test-controller registers on ``test_clk`` with no tree;
+                            one port register 52.7 ps off the mean; 10 clock pins at
+                            143 ps slew at TT
+crossings, equiv            32 crossings unlisted and 4,429 registers unequal, both
+                            from the configuration (see below); six lane scan inputs
+                            differ by design
+record                      no row of the top in ``runs/signoff.csv`` yet
+levels                      open, because the partition is open on its pending hold
+==========================  ==========================================================
+
+Bench, coverage, mutants, gate-level runs, size, structure, placement, macros,
+grid, power, corners, parasitics, sdc, constrained, exceptions and goals passed.
+
+Two misses came from the configuration and were fixed after the run, with
+``--only crossings,equiv`` on the same layout. The layout's netlist names the
+WIN_BASE word register after its output (``core_wdata``, the RTL's ``data_q``), so
+its qualified crossing matched nothing. The scan enable pins hang on the test
+controller's registered enable, not on the ``scan_en`` port, so equivalence needs
+them held at 0 (``"*/SE" = 0`` under ``[[inserted]]``). After both, crossings
+passed and equivalence was left with the six lane scan inputs::
+
+    PASS  crossings    13 of 13 items passed, 75 s
+    FAIL  equiv        5 of 6 items passed, 76 s
+        fail macros: 6 of 1932 macro inputs differ from the synthesised netlist:
+          u_lane3/scan_in[1], u_lane3/scan_in[5], u_lane2/scan_in[2], ...
+
+Own checks
+----------
+
+Run one by one on the final layouts (``make flat-timing clock-skew
+layout-figures xcheck-netlist scan-flush-lane lane-check``, and the top's shift
+simulation through ``scripts/scan_flush/run.sh``, outside ``make own-checks``,
+whose ``scan-flush-top`` prerequisite would have re-run the top's stages on the
+final partition views). Flat timing read both levels' netlists and SPEFs from
+their sign-off runs.
+
+==================================  ====================================================
+Check                               Result
+==================================  ====================================================
+Flat timing, func SS / FF           setup -176.0 ps, hold -66.7 / -87.3 ps (FAIL)
+Flat timing, shift SS / FF          hold -80.9 / -118.6 ps (FAIL)
+Flat timing, capture SS / FF        setup -1,427.9 ps, hold -474.3 / -261.0 ps (FAIL)
+Clock skew (own, 30 ps between      pass; func skew over all registers 234.6 ps at SS
+a lane's two clock ports)           and 171.7 ps at FF
+Layout figures                      pass: utilization 61.1% (partition) and 77.4%
+                                    (top), channels 6.05 um, outline 1.545:1, SLVT
+                                    8.2%, hold buffers 2.36% of the cell area
+Four-state simulation after reset   pass (``XCHECK PASS``, 200 cycles, final netlists
+(Icarus)                            of both levels)
+==================================  ====================================================
