@@ -21,6 +21,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`top_route_trial_2`            global rt.  -6.1      -23.4    -17.1   4,121     \-     4,205 um2
 :doc:`top_route_3`                  global rt.  -157.4    -34,295  -107.5  32        \-     4,271 um2
 :doc:`lane_hold_trials`             ECO         -63.8     \-       +9.2    \-        \-     3,546 um2
+:doc:`top_route_4`                  sign-off    -176.0    -31,826  -87.3   25        165    4,273 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs
