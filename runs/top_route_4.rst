@@ -206,4 +206,10 @@ Layout figures                      pass: utilization 61.1% (partition) and 77.4
                                     8.2%, hold buffers 2.36% of the cell area
 Four-state simulation after reset   pass (``XCHECK PASS``, 200 cycles, final netlists
 (Icarus)                            of both levels)
+Shift simulation, partition         pass, 48 checks on the final netlist
+Shift simulation, top               pass, 157 checks on the final netlists of both
+                                    levels: chains of 2,347 to 2,398 flops, each
+                                    flushed, loaded, captured three times and
+                                    unloaded; busiest edge 25.2% of 19,001 scan flops
+Floorplan check, partition          pass
 ==================================  ====================================================

@@ -100,8 +100,8 @@ coverage in CI, mutants, the constraints of every mode, the partition routed to 
 with setup, slew, port buffers, DRC, LVS, routing, equivalence, gate-level runs,
 crossings, power and IR of both workloads passing in its whole sign-off run, its
 shift simulation on the final netlist (48 checks, every chain's length and polarity),
-and the top's shift simulation on its placed, stitched netlist with the final
-partition netlists (157 checks, busiest edge 25.2% of the scan flops).
+and the top's shift simulation on the final netlists of both levels (157 checks,
+every chain flushed and loaded, busiest edge 25.2% of the scan flops).
 
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
@@ -118,8 +118,9 @@ Open, in the order the next work takes them (each with its figure in
   -91 ps in shift at FF, and -474 ps at SS in capture on the registered scan
   enable), 120 slew misses, 1,323 unbuffered ports and static IR of 2.303% (func)
   and 2.031% (shift) against the 2.0% share are in `signoff/pending`.
-- The top's own checks ran on the first routed layout: flat timing fails with the
-  same setup and hold misses. The rest of their figures are in `runs/top_route_4.rst`.
+- The top's own checks ran on the first routed layouts: flat timing fails with the
+  same setup and hold misses; the lane clock-port skew check, layout figures, the
+  four-state simulation and both shift simulations pass (`runs/top_route_4.rst`).
 - Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
   only make snapshot reads fresher than the specification requires and change no
   port behaviour that it defines; the torn-word hazard of 92 is for the crossing
