@@ -50,5 +50,5 @@ signoff:
 	signoff run signoff/kenitra_nse.toml -j $(NUM_CORES) --out build/signoff/kenitra_nse || status=1; \
 	signoff run signoff/kenitra_nse.toml -j $(NUM_CORES) -D workload=shift --only power,ir \
 	  --out build/signoff/kenitra_nse-shift || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks nse_lane_VIEWS_TARGET=lane-final-views || status=1; \
 	exit $$status
