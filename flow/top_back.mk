@@ -5,7 +5,8 @@
 top_back_BUILD := $(kenitra_nse_BUILD)
 top_back_SDC   := $(kenitra_nse_SDC)
 TOP_SCRIPTS    := flow/kenitra_nse
-TOP_BACK_TCL   := $(TOP_SCRIPTS)/back.tcl $(TOP_SCRIPTS)/scan_enable.tcl
+TOP_BACK_TCL   := $(TOP_SCRIPTS)/back.tcl $(TOP_SCRIPTS)/scan_enable.tcl $(TOP_SCRIPTS)/scan_enable_tree.tcl \
+                  $(TOP_SCRIPTS)/group_trunks.tcl
 
 # Lane views
 # The stages time the lanes by the views in this folder, slow at SS and fast
@@ -21,8 +22,12 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/nse_lane_slow.lib $(TOP_LANE_VIEWS)/nse_
 # the tree stopped after two levels and one buffer drove 14 leaves over 200 um
 # of band. Clusters of 10 and 15 um give three to four levels, and the worst
 # setup on the first global route went from -270 to -193 ps
-# (runs/top_route_4.rst).
+# (runs/top_route_4.rst). The register groups then hang on trunks of eight
+# taps each (group_trunks.tcl), and the clock nets route on M6 and M7, which
+# took the skew inside the groups on the global route from 81 to 185 ps down
+# to 31 to 98 ps (runs/top_tree_trials.rst).
 TOP_CTS_SETTINGS := CTS_MAX_SLEW=55 CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=15 \
+                    TRUNK_SLICES=8 CLOCK_MIN_ROUTING_LAYER=M6 \
                     CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
                     CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_PS=10 \
                     CTS_BUFFERS=BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_R,BUFx12_ASAP7_75t_R \
@@ -31,7 +36,8 @@ TOP_CTS_SETTINGS := CTS_MAX_SLEW=55 CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=15 
 top_back_SETTINGS = $(kenitra_nse_SETTINGS) LANE_VIEWS=$(TOP_LANE_VIEWS) $(TOP_CTS_SETTINGS)
 
 $(eval $(call openroad_stage,top-cts,top-stitch,top_back,6_cts, \
-  $(TOP_SCRIPTS)/cts.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/5_3_stitch.odb $(TOP_LANE_VIEW_FILES)))
+  $(TOP_SCRIPTS)/cts.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/5_3_stitch.odb $(TOP_LANE_VIEW_FILES) \
+  flow/sdc/kenitra_nse_capture.sdc))
 
 # Routing
 # The routing stages take settings of their own, so they go under another

@@ -12,6 +12,18 @@ proc corner_library { library corner } {
   return $library
 }
 
+# Libraries of one corner alone, for a session of one corner
+proc read_one_corner { corner } {
+  if { $corner == "slow" } {
+    set libraries $::env(LIB_FILES)
+  } else {
+    set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+  }
+  foreach library $libraries {
+    read_liberty [corner_library $library $corner]
+  }
+}
+
 proc read_top_corners { } {
   define_corners slow fast
   foreach library $::env(LIB_FILES) {
@@ -35,7 +47,11 @@ proc read_top_sdc { } {
 # extraction rules' values.
 proc set_top_rc { } {
   source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer M5
+  set clock_layer M5
+  if { [info exists ::env(CLOCK_MIN_ROUTING_LAYER)] } {
+    set clock_layer $::env(CLOCK_MIN_ROUTING_LAYER)
+  }
+  set_wire_rc -clock -layer $clock_layer
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }

@@ -6,14 +6,7 @@ source [file dirname [info script]]/back.tcl
 # One corner a session: with several loaded, a generated clock's latency
 # mixes them.
 set corner $::env(TOP_CORNER)
-if { $corner == "slow" } {
-  set libraries $::env(LIB_FILES)
-} else {
-  set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-}
-foreach library $libraries {
-  read_liberty [corner_library $library $corner]
-}
+read_one_corner $corner
 read_db $::env(TOP_DB)
 set_layers
 set ::clock_tree_built 1

@@ -3,6 +3,8 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/back.tcl
+source [file dirname [info script]]/group_trunks.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
 load_top $::env(BUILD_DIR)/5_3_stitch.odb 0
 
 set block [ord::get_db_block]
@@ -31,9 +33,16 @@ puts "Clock tree: [llength $bank_pins] bank clock pins held off the trees"
 # Register trees
 # One tree under each group mux. The lanes' pins have a mux each, so their
 # nets are left to the wire repair below and to the balance.
-set group_nets [concat [clock_mux_outputs group_clk] [clock_mux_outputs group_ring]]
+set tap_nets {}
+set tree_nets [clock_mux_outputs group_ring]
+if { $::env(TRUNK_SLICES) > 0 } {
+  set tap_nets [build_group_trunks [clock_mux_outputs group_clk] $::env(TRUNK_SLICES) $::env(CTS_ROOT_BUFFER)]
+  set tree_nets [concat $tap_nets $tree_nets]
+} else {
+  set tree_nets [concat [clock_mux_outputs group_clk] $tree_nets]
+}
 set group_names {}
-foreach net $group_nets {
+foreach net $tree_nets {
   lappend group_names [$net getName]
 }
 configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
@@ -165,6 +174,10 @@ proc insert_root_buffers { net count } {
   }
 }
 
+if { [llength $tap_nets] > 0 } {
+  balance_group_taps $tap_nets $::env(CTS_BALANCE_PS) 31.0
+}
+
 set lane_clk_nets [clock_mux_outputs lane_clk]
 set lane_ring_nets [clock_mux_outputs lane_ring]
 set group_clk_nets [clock_mux_outputs group_clk]
@@ -187,6 +200,7 @@ proc buffer_count { short } {
   expr { int($short / $::step + 0.5) }
 }
 set_propagated_clock [all_clocks]
+set lanes_delayed 0
 for { set round 0 } { $round < 24 } { incr round } {
   estimate_parasitics -placement
   set latencies [register_latencies]
@@ -249,10 +263,12 @@ for { set round 0 } { $round < 24 } { incr round } {
       }
     }
   }
-  # The groups cannot be made earlier: if every clk group is already late,
-  # every lane pin is delayed instead.
-  if { [llength $work] == 0 && [tcl::mathfunc::min {*}$clk_means] > $clk_target + $tolerance } {
-    set late [expr { [tcl::mathfunc::min {*}$clk_means] - $clk_target }]
+  # The groups cannot be made earlier: if any clk group is late, every lane
+  # pin is delayed to it once, and the other groups follow below. Done again,
+  # the lanes and the groups leapfrogged each other by up to half a buffer.
+  if { [llength $work] == 0 && !$lanes_delayed && [tcl::mathfunc::max {*}$clk_means] > $clk_target + $tolerance } {
+    set lanes_delayed 1
+    set late [expr { [tcl::mathfunc::max {*}$clk_means] - $clk_target }]
     set count [expr { max(1, [buffer_count $late]) }]
     foreach net $lane_clk_nets ring_net $lane_ring_nets {
       lappend work $net $count $ring_net $count
@@ -289,6 +305,9 @@ puts "Tree balance: $::balance_buffers buffers of $::env(CTS_BALANCE_BUFFER) at 
 
 detailed_placement
 estimate_parasitics -placement
+
+# Scan enable delay from capture timing at SS and FF
+tune_scan_enable_delay $reports/6_cts_scan_enable.rpt
 
 # Constraints on the built tree
 # Port delays now count from the register nearest each clock's mean arrival.

@@ -2,8 +2,13 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/scan_enable.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
 load_design $::env(BUILD_DIR)/5_1_gpl.odb
 free_scan_enable
+
+# Test controller clock and scan enable tree
+buffer_test_controller_clock
+build_scan_enable_tree
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -15,6 +20,29 @@ file mkdir $reports
 # to every clock mux select gets buffered, and held again for timing repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches. A south port wired only
+# to a lane pin is left alone: the lane buffers that pin itself, and there are
+# no rows between the lanes and the die edge.
+set lane_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set lane_only 1
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] != "nse_lane" } {
+      set lane_only 0
+    }
+  }
+  if { $lane_only } {
+    lappend lane_port_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $lane_port_nets]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch [get_nets $lane_port_nets]
+puts "Port buffers: [llength $lane_port_nets] port nets reach only lane pins"
+
 repair_design
 read_sdc $::env(SDC_FILE)
 free_scan_enable

@@ -93,5 +93,6 @@ $(eval $(call openroad_stage,top-gpl,top-scan,kenitra_nse,5_1_gpl, \
   $(kenitra_nse_VIEWS)))
 
 $(eval $(call openroad_stage,top-place,top-gpl,kenitra_nse,5_2_place, \
-  flow/kenitra_nse/place.tcl,flow/kenitra_nse/scan_enable.tcl $(kenitra_nse_BUILD)/5_1_gpl.odb \
+  flow/kenitra_nse/place.tcl,flow/kenitra_nse/scan_enable.tcl flow/kenitra_nse/scan_enable_tree.tcl \
+  $(kenitra_nse_BUILD)/5_1_gpl.odb \
   $(kenitra_nse_VIEWS)))

@@ -40,7 +40,25 @@ proc env_list { name } {
 }
 
 # Routing layers are not kept in the database, so every stage sets them
+# Clock nets route from CLOCK_MIN_ROUTING_LAYER (M4 unless set) up.
 proc set_layers { } {
+  set clock_min M4
+  if { [info exists ::env(CLOCK_MIN_ROUTING_LAYER)] } {
+    set clock_min $::env(CLOCK_MIN_ROUTING_LAYER)
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock M4-$::env(MAX_ROUTING_LAYER)
+    -clock $clock_min-$::env(MAX_ROUTING_LAYER)
+}
+
+# Split a list sorted by position into parts whose sizes differ by at most one
+proc balanced_parts { items parts } {
+  set count [llength $items]
+  set result {}
+  set start 0
+  for { set part 0 } { $part < $parts } { incr part } {
+    set size [expr { $count / $parts + ($part < $count % $parts ? 1 : 0) }]
+    lappend result [lrange $items $start [expr { $start + $size - 1 }]]
+    incr start $size
+  }
+  return $result
 }

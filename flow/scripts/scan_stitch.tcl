@@ -177,18 +177,6 @@ proc core_ends { start items end tree_index } {
   return $items
 }
 
-# Split a list sorted by position into parts whose sizes differ by at most one
-proc balanced_parts { items parts } {
-  set count [llength $items]
-  set result {}
-  set start 0
-  for { set part 0 } { $part < $parts } { incr part } {
-    set size [expr { $count / $parts + ($part < $count % $parts ? 1 : 0) }]
-    lappend result [lrange $items $start [expr { $start + $size - 1 }]]
-    incr start $size
-  }
-  return $result
-}
 
 # Scan flops
 # Synchronizer stages stay plain flops after the scan swap, so a master test

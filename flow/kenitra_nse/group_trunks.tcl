@@ -1,0 +1,155 @@
+# Group clock trunks: a binary trunk along the band to one tap a slice of it
+
+# The tree builder's H-tree gave each group's last-level taps cluster buffers
+# up to 120 um away (its capacity of 15 sinks a tap pushed clusters off their
+# nearest tap), and those long leaf nets detoured on the global route: one
+# leaf buffer saw 209 ps of wire delay and the worst setup path 176 ps of skew
+# (runs/top_tree_trials.rst). Each group's registers are cut by x into
+# TRUNK_SLICES slices of equal count, each slice gets a tap buffer, and the
+# taps hang on a binary trunk, so the tree builder only builds the short
+# trees under the taps. The taps are then balanced with buffers.
+
+proc trunk_center { iterm } {
+  set box [[$iterm getInst] getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc trunk_median { values } {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr { [llength $sorted] / 2 }]
+}
+
+proc trunk_buffer { name master x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc trunk_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Trunk over taps sorted by x, {inst x}: returns the input of its root
+proc trunk_level { group taps master y level } {
+  if { [llength $taps] == 1 } {
+    return [[lindex $taps 0 0] findITerm A]
+  }
+  set half [expr { [llength $taps] / 2 }]
+  set left [lrange $taps 0 [expr { $half - 1 }]]
+  set right [lrange $taps $half end]
+  set x [expr { ([lindex $left 0 1] + [lindex $right end 1]) / 2 }]
+  set index [incr ::trunk_count]
+  set buffer [trunk_buffer "clktrunk_${group}_$index" $master $x $y]
+  set net [trunk_net "clknet_trunk_${group}_$index"]
+  [$buffer findITerm Y] connect $net
+  foreach part [list $left $right] {
+    set input [trunk_level $group $part $master $y [expr { $level + 1 }]]
+    $input connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+# Taps and trunk under each net; returns the tap nets
+proc build_group_trunks { nets slices master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  set ::trunk_count 0
+  set tap_nets {}
+  set group 0
+  foreach net $nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    # Slices of equal register count along x, each with a tap at its
+    # sinks' median place
+    set entries {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [trunk_center $iterm] x y
+      lappend entries [list $iterm $x $y]
+      lappend ys $y
+    }
+    set entries [lsort -integer -index 1 $entries]
+    set count [llength $entries]
+    set taps {}
+    for { set slice 0 } { $slice < $slices } { incr slice } {
+      set members [lrange $entries [expr { $slice * $count / $slices }] \
+                     [expr { ($slice + 1) * $count / $slices - 1 }]]
+      if { [llength $members] == 0 } {
+        continue
+      }
+      set x [trunk_median [lmap entry $members { lindex $entry 1 }]]
+      set y [trunk_median [lmap entry $members { lindex $entry 2 }]]
+      set tap [trunk_buffer "clktap_${group}_$slice" $master $x $y]
+      set tap_net [trunk_net "clknet_tap_${group}_$slice"]
+      [$tap findITerm Y] connect $tap_net
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend taps [list $tap $x]
+      lappend tap_nets $tap_net
+    }
+
+    # Trunk at the median height of the group, driven from a buffer beside
+    # the mux: the mux alone gave the root's input 150 ps of slew
+    set root [trunk_level $group $taps $master [trunk_median $ys] 0]
+    set mux [$net getFirstOutput]
+    lassign [trunk_center $mux] x y
+    set driver [trunk_buffer "clktrunk_${group}_drive" $master $x $y]
+    set driven [trunk_net "clknet_trunk_${group}_drive"]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driven
+    $root connect $driven
+    puts "Group trunk [$net getName]: [llength $sinks] sinks in [llength $taps] slices"
+    incr group
+  }
+  return $tap_nets
+}
+
+# Taps of one group brought to its latest tap's mean register latency at SS
+# The target stays that of the first round: a target that follows the latest
+# tap leapfrogs by a buffer's delay each round.
+proc balance_group_taps { tap_nets tolerance step } {
+  set targets {}
+  for { set round 0 } { $round < 3 } { incr round } {
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+    set means {}
+    foreach net $tap_nets {
+      set group [lindex [split [$net getName] _] 2]
+      set mean [lindex [dict get [tree_latency $net $latencies] slow] 1]
+      dict lappend means $group [list $net $mean]
+    }
+    set work {}
+    dict for {group entries} $means {
+      if { ![dict exists $targets $group] } {
+        dict set targets $group [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
+      }
+      set target [dict get $targets $group]
+      foreach entry $entries {
+        lassign $entry net mean
+        set count [expr { int(($target - $mean) / $step + 0.5) }]
+        if { $target - $mean > $tolerance && $count > 0 } {
+          lappend work $net $count
+        }
+      }
+      puts "Tap balance round $round, group $group, target [format %.1f $target]:\
+        [lmap entry $entries { format %.1f [lindex $entry 1] }] ps at SS"
+    }
+    if { [llength $work] == 0 } {
+      return
+    }
+    foreach {net count} $work {
+      insert_root_buffers $net $count
+    }
+    global_connect
+  }
+}
