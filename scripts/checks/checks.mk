@@ -16,7 +16,7 @@ CHECKS_CORNERS ?= SS FF
 CHECK_ESTIMATE ?= 0
 export CHECK_ESTIMATE FLOW_HOME
 
-.PHONY: own-checks flat-inputs flat-timing clock-skew layout-figures
+.PHONY: own-checks flat-inputs flat-timing clock-skew layout-figures lane-port-buffers
 
 # Flat inputs
 # Sign-off's own netlist and SPEF of each level, or our extraction of the database.
@@ -70,12 +70,18 @@ layout-figures:
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|LAYOUT|channel|nse_lane|kenitra_nse|block) " $(CHECKS_BUILD)/layout_figures.log; \
 	  grep -q "^LAYOUT FIGURES PASS" $(CHECKS_BUILD)/layout_figures.log && test $$status = 0
 
+# Top ports wired only to lane pins
+# Sign-off reads the lanes as abstracts and counts their pins as logic, so the
+# buffer that each lane puts at such a pin is checked in the lane's netlist.
+lane-port-buffers:
+	@python3 scripts/checks/lane_port_buffers.py $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST)
+
 # All own checks, after signoff
 # Every check runs, so that one failure does not hide the figures of the rest,
 # and the target fails if any failed. The earlier checks take the final netlists.
 CHECKS_LANE_NETLIST ?= build/nse_lane/9_final.v
 CHECKS_TOP_NETLIST  ?= build/kenitra_nse/9_final.v
-OWN_CHECKS := flat-timing clock-skew layout-figures xcheck-netlist scan-flush-lane scan-flush-top lane-check
+OWN_CHECKS := flat-timing clock-skew layout-figures lane-port-buffers xcheck-netlist scan-flush-lane scan-flush-top lane-check
 OWN_CHECKS_VARS := NETLIST_TOP=$(CHECKS_TOP_NETLIST) NETLIST_LANE=$(CHECKS_LANE_NETLIST) \
                    SCAN_FLUSH_LANE_NETLIST=$(CHECKS_LANE_NETLIST) SCAN_FLUSH_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
                    SCAN_FLUSH_THREADS=$(CHECKS_THREADS)

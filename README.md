@@ -76,6 +76,15 @@ OpenROAD, OpenROAD-flow-scripts (synthesis only), Yosys, OpenSTA, Verilator, Ica
 Verilog and Python 3. `make model` also needs the Debian package `rumur`. The ASAP7 kit
 comes from the flow's platform folder and nothing of it is copied here.
 
+Where `signoff` cannot serve this design, the item stays open in `signoff/pending`
+with a reason that starts with `tool:`, and a check of the project's own stands in:
+
+- The top's port buffer check (`electrical`, item `port_buffers`) reads each lane as
+  an abstract and counts its pins as logic, so the 1,260 south ports wired only to
+  lane pins fail although each lane puts a buffer at every such pin. `make
+  lane-port-buffers` (in `make own-checks`) reads both final netlists and requires
+  that buffer behind every such port.
+
 ## Commands
 
 | Command | What it does |
