@@ -22,6 +22,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`top_route_3`                  global rt.  -157.4    -34,295  -107.5  32        \-     4,271 um2
 :doc:`lane_hold_trials`             ECO         -63.8     \-       +9.2    \-        \-     3,546 um2
 :doc:`top_route_4`                  sign-off    -176.0    -31,826  -87.3   25        165    4,273 um2
+:doc:`top_tree_trials`              global rt.  -73.9     -2,405   -10.8   94        \-     4,449 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs
