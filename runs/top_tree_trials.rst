@@ -122,6 +122,14 @@ the middle of the band, at x = 160 to 180 um, over the bank row's south edge:
 
 .. image:: pictures/top_tree_trials_grt.png
 
+A removal of hold buffers with hold to spare was tried in the global-route stage,
+ahead of its repair: every buffer named by the hold repair whose worst hold slack at
+FF through it exceeded the 15 ps margin by more than 70 ps was to go. On the first
+global route of this trial none did (``tup2_ready``'s buffer reaches 100 ps only after
+the repair and the second route), so the change was taken out. The tree stage's hold
+repair on lane input ports stays to be read next: the lane's fast view asks 71.7 ps of
+hold at ``tup_ready``.
+
 Scan enable tree and test clock
 -------------------------------
 
