@@ -126,9 +126,15 @@ A removal of hold buffers with hold to spare was tried in the global-route stage
 ahead of its repair: every buffer named by the hold repair whose worst hold slack at
 FF through it exceeded the 15 ps margin by more than 70 ps was to go. On the first
 global route of this trial none did (``tup2_ready``'s buffer reaches 100 ps only after
-the repair and the second route), so the change was taken out. The tree stage's hold
-repair on lane input ports stays to be read next: the lane's fast view asks 71.7 ps of
-hold at ``tup_ready``.
+the repair and the second route), so the change was taken out. The buffer comes from
+the global-route stage's own hold repair, which works on the placement estimate with
+the signal wires scaled by 1.5: there the clocks take their placement estimate too,
+the reference register of the port's input delay sits about 30 ps earlier than on the
+global route, and ``tup2_ready``'s hold at FF without the buffer reads +13.9 ps, under
+the 15 ps margin, against +41.8 ps on the global-route estimate (both read on this
+trial's database with the buffer taken out). The lane's fast view asks 71.7 ps of hold
+at that pin. Next: the hold repair on the global-route estimate after the second
+route.
 
 Scan enable tree and test clock
 -------------------------------
