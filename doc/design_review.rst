@@ -105,7 +105,10 @@ First review
        Nearly met: 4,121 overflow after the trees in ``runs/top_route_trial_2.rst``,
        32 in ``runs/top_route_3.rst`` once the return registers' output inverters
        followed them into the lane boxes and the rest of the band was placed again
-       around the boxes (1,732 nets across the middle cut before, 1,338 after).
+       around the boxes (1,732 nets across the middle cut before, 1,338 after). The
+       clean rebuild left 45 after repair (``runs/clean_signoff.rst``), and the trunk
+       trees with their clock nets on M6 and M7 left 94 (``runs/top_tree_trials.rst``),
+       in the middle of the band at x = 160 to 180 um.
 
 Second review
 -------------
