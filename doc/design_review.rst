@@ -142,8 +142,9 @@ Second review
        within 30 ps.
      - Partition shift and capture SDC (source latency on the ports); the top's trees
        give the two ports of every lane within 0.4 ps in shift and capture at SS and
-       FF (``runs/top_route_trial_2.rst``); the project's skew script on the final
-       layouts waits for the top's route.
+       FF (``runs/top_route_trial_2.rst``); the project's skew script on the routed
+       layouts of the clean rebuild passes with at most 1.0 ps
+       (``runs/clean_signoff.rst``).
    * - S3
      - A short last window leaves the fill pointer at 1,000, and the next window's
        first value lands at offset 1,000.

@@ -151,3 +151,34 @@ mutants passed.
 The project's own port buffer check (``scripts/checks/lane_port_buffers.py``, added
 after 438509f and run from the working tree on the clone's final netlists) found the
 1,260 lane-only ports all buffered inside the lanes.
+
+Own checks
+----------
+
+``make own-checks nse_lane_VIEWS_TARGET=lane-final-views`` in the clone, after the
+first top run (``OWN CHECKS FAIL: flat-timing``); every stage that the shift simulations depend on was reported up to
+date, so nothing was rebuilt.
+
+==================================  ====================================================
+Check                               Result
+==================================  ====================================================
+Flat timing, func SS / FF           setup -212.7 / +182.0 ps, hold -27.0 / -38.8 ps (FAIL)
+Flat timing, shift SS / FF          hold -85.3 / -87.6 ps (FAIL)
+Flat timing, capture SS / FF        setup -1,711.9 / -55.7 ps, hold -506.0 / -278.4 ps
+                                    (FAIL)
+Clock skew (own, 30 ps between      pass: at most 1.0 ps in shift and capture; func skew
+a lane's two clock ports)           over all registers 170.8 ps at SS, 118.0 ps at FF
+Layout figures                      pass: utilization 61.1% (partition) and 77.4% (top),
+                                    channels 6.05 um, outline 1.545:1, SLVT 8.3%, hold
+                                    buffers 2.30% of the cell area
+Four-state simulation after reset   pass (``XCHECK PASS``, final netlists of both levels)
+Shift simulation, partition         pass, 48 checks on the final netlist
+Shift simulation, top               pass, 157 checks on the final netlists of both levels:
+                                    chains of 2,352 to 2,398 flops; busiest edge 25.2%
+                                    of 19,001 scan flops
+Floorplan check, partition          pass
+==================================  ====================================================
+
+Flat timing's func hold at SS (-27.0 ps) is a path across a lane's boundary that
+sign-off, reading one level at a time, does not see: sign-off's top run passes func
+hold at SS.

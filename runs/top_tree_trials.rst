@@ -134,7 +134,11 @@ global route, and ``tup2_ready``'s hold at FF without the buffer reads +13.9 ps,
 the 15 ps margin, against +41.8 ps on the global-route estimate (both read on this
 trial's database with the buffer taken out). The lane's fast view asks 71.7 ps of hold
 at that pin. Next: the hold repair on the global-route estimate after the second
-route.
+route. A first try, with incremental routing, had not ended its first repair round
+after 10 minutes and was stopped; a second, followed by a third whole route, stopped
+with a Tcl error after its second route because its script was edited while it ran.
+Neither is in the flow. Without the scaled-estimate hold repair, the second route of
+that try left 36 overflow, against 94 with it.
 
 Scan enable tree and test clock
 -------------------------------

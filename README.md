@@ -9,15 +9,20 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ![partition, routed](runs/pictures/lane_route_2.png)
 
-The design is **not signed off**. The partition is routed to GDS and its whole
-sign-off run is open only on one pending miss (hold in shift and capture at FF, on
-input-port paths). The top has its first routed layout and GDS and has run through
-sign-off, with many misses: its detailed route stopped with 2,202 router
-violations, and setup is -176 ps at SS in the crossbar's allocator, whose
-registers sit on four group clock trees with 70 to 220 ps of skew each. What is
-open is listed below and in `signoff/pending`.
+The design is **not signed off**. `make signoff` has rebuilt both levels from a
+clean checkout of 438509f to GDS and run sign-off and the project's own checks on them
+(`runs/clean_signoff.rst`). The partition came out identical to the working build, and
+its whole sign-off run is open only on one pending miss (hold in shift and capture at
+FF, on input-port paths). The top's routed layout still carries many misses, all in
+`signoff/pending`: its capped detailed route left 1,921 router violations, and setup is
+-212.7 ps at SS in the crossbar's allocator, whose registers sit on four group clock
+trees with about 100 ps of skew each. The tree stage has since been rebuilt
+(`runs/top_tree_trials.rst`, 8ffa7f0): trunks of eight taps for each register group,
+clock nets on M6 and M7, and a scan enable tree tuned in capture mode. On the global
+route it reaches -73.9 ps after repair, against -154.8 ps in the clean rebuild; it has
+not been routed in detail yet.
 
-![top, first route](runs/pictures/top_route_4.png)
+![top, routed in the clean rebuild](runs/pictures/clean_signoff_top.png)
 
 ## Targets
 
@@ -30,19 +35,20 @@ open is listed below and in `signoff/pending`.
 | Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
 | Top cells of its own | about 16,000 | 28,433 synthesized (planned size corrected), 34,171 placed with repair | `runs/top_route_3.rst`, 5de60a5 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
-| Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82; the same at be3ee49 (`runs/lane_hold_trials.rst`) |
+| Partition setup slack, routed, SS | 0 | +7.0 ps (after a 16-cell flavour-swap ECO) | `runs/lane_route_signoff_2.rst`, bb0cb82; the same at be3ee49 (`runs/lane_hold_trials.rst`) and in the clean rebuild of 438509f (`runs/clean_signoff.rst`) |
 | Partition hold, routed, func | 0 | +6.1 ps at FF | same |
 | Partition hold, routed, shift and capture | 0 | -13.3 ps at FF, -2.5 ps at TT (144 input-port paths) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.042% | same; shift workload run with `-D workload=shift`, bb0cb82 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, SS | 0 | -176.0 ps in func (587 endpoints, allocator) | `runs/top_route_4.rst`, b810689 |
-| Top hold, routed, FF | 0 | -87.3 ps in func, -90.9 ps in shift; -474 ps at SS in capture (scan enable) | same |
-| Top hold buffers | under 10% of cell area | 2.88% (1,222 buffers) | same |
-| Top global route overflow | 0 | 25 after repair | same |
-| Top detailed route | no violation | 2,202 router violations after 9 passes (capped) | same |
-| Top static IR, func and shift workloads | at most 2.0% | 2.303% and 2.031% on VDD | same |
+| Top setup slack, routed, SS | 0 | -212.7 ps in func (634 endpoints, allocator) | `runs/clean_signoff.rst`, 438509f |
+| Top setup slack, global route after repair, SS | 0 | -73.9 ps (new tree stage, not yet routed) | `runs/top_tree_trials.rst`, 8ffa7f0 |
+| Top hold, routed, FF | 0 | -22.6 ps in func, -74.8 ps in shift; -505 ps at SS in capture (scan enable) | `runs/clean_signoff.rst`, 438509f |
+| Top hold buffers | under 10% of cell area | 2.64% (1,117 buffers) | same |
+| Top global route overflow | 0 | 45 after repair | same |
+| Top detailed route | no violation | 1,921 router violations after 9 passes (capped) | same |
+| Top static IR, func and shift workloads | at most 2.0% | 2.072% and 2.031% on VDD | same (sign-off `--only power,ir`, see the record) |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN on the pending hold (be3ee49); top FAIL (first routed run) | `runs/lane_hold_trials.rst`, `runs/top_route_4.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN on the pending hold; top OPEN on its pending misses once the two items that a parallel partition run disturbed are taken from their reruns | `runs/clean_signoff.rst`, 438509f |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -115,21 +121,28 @@ every chain flushed and loaded, busiest edge 25.2% of the scan flops).
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top has one routed layout and GDS (`runs/top_route_4.rst`). Its timing is
-  far off: -176 ps of setup at SS, all in the allocator, whose bank and port
-  arbiters sit mid-band while the request windows sit beside their lanes, on four
-  group clock trees that have 70 to 220 ps of skew each. Next come the allocator
-  held in one place and the group trees balanced on the routed estimate; an RTL
-  regrouping of the top's registers by place stays the fallback.
-- The top's detailed route was capped at nine passes for this first pass and left
-  2,202 violations (from 28,174), most of them in the middle of the band, which
-  sign-off's `routing` and `lvs` (60 shorts) list. Its hold misses (-87 ps in func,
-  -91 ps in shift at FF, and -474 ps at SS in capture on the registered scan
-  enable), 120 slew misses, 1,323 unbuffered ports and static IR of 2.303% (func)
-  and 2.031% (shift) against the 2.0% share are in `signoff/pending`.
-- The top's own checks ran on the first routed layouts: flat timing fails with the
-  same setup and hold misses; the lane clock-port skew check, layout figures, the
-  four-state simulation and both shift simulations pass (`runs/top_route_4.rst`).
+- The top's routed layout (clean rebuild, `runs/clean_signoff.rst`) misses setup by
+  212.7 ps at SS in the allocator, hold by 22.6 ps in func and 74.8 ps in shift at
+  FF, and, in capture, setup by 1.61 ns and hold by 505 ps on the registered scan
+  enable. The new tree stage (`runs/top_tree_trials.rst`) takes the skew inside the
+  groups to 31 to 86 ps on the global route, setup there to -73.9 ps and the scan
+  enable's capture misses to positive slack on the placement estimate. Next: route
+  it, hold repair on the routed estimate (the global-route stage's hold repair on
+  the scaled placement estimate put a 134 ps buffer on `tup2_ready`, now its worst
+  path), and the allocator's data paths, with an RTL regrouping of the top's
+  registers by place as the fallback.
+- The top's detailed route was capped at nine passes and left 1,921 violations,
+  most of them in the middle of the band, which sign-off's `routing` (560 shorts),
+  `lvs` (61 shorts) and `drc` (163 markers) list. Its 119 slew misses, the 28
+  non-lane ports without a buffer, 28 clock port registers up to 70 ps from the
+  mean, and static IR of 2.072% (func) and 2.031% (shift) on VDD against the 2.0%
+  share are in `signoff/pending`; the port buffers, the test controller's clock
+  buffer and the scan enable tree are in the flow since 8ffa7f0.
+- The top's own checks on the clean rebuild: flat timing fails with the same setup
+  and hold misses; the lane clock-port skew check (1.0 ps), layout figures (SLVT
+  8.3%, hold buffers 2.30%), the four-state simulation, both shift simulations (48
+  and 157 checks, busiest edge 25.2%) and the partition's floorplan check pass
+  (`runs/clean_signoff.rst`).
 - Three partition mutants survive (16, 91 and 92 in the snapshot handshake), which
   only make snapshot reads fresher than the specification requires and change no
   port behaviour that it defines; the torn-word hazard of 92 is for the crossing
@@ -143,12 +156,12 @@ Open, in the order the next work takes them (each with its figure in
   comes next.
 - The top's eight chains are balanced only to within 51 flops (2,347 to 2,398),
   because the four register groups differ in size.
-- `make signoff` has not yet run from a clean checkout to the end. The results here
-  came from stages in the working tree, whose stamps are content digests of the
-  committed inputs. The top's tree and global-route stages read the views of a
-  partition build from the first hold trial, which differ from the final
-  partition's in the north inputs' arcs and by 5 ps of clock insertion; a rebuild
-  from a clean checkout redoes them on the final views.
+- `make signoff` ran from a clean checkout of 438509f through both levels' GDS; its
+  sign-off steps were then run by hand with the same commands, the top's two runs
+  side by side, to land within the session, and a partition run started alongside
+  the top's emptied the partition's report while the top's read it, which made the
+  top's `ir` and `levels` items fail. Both were run again with `--only` and a whole
+  rerun of the top followed (`runs/clean_signoff.rst`).
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
