@@ -124,7 +124,15 @@ ir, shift            158.6 mW; VDD 2.031% (pending), VSS 1.915%
 levels               open: the partition's report says OPEN
 ===================  ==================================================================
 
-Every other failing item is on the pending list, with the figures of this run:
+The whole rerun of the top (``signoff run signoff/kenitra_nse.toml -j 8``, 36 minutes,
+with the partition's report in place) gave the top's first verdict with every miss on
+the pending list::
+
+    SIGNOFF OPEN kenitra_nse (not signed off): 19 passed; open: equiv, rtl, routing,
+      ir, drc, lvs, slack, clocks, electrical, levels, record;
+      not applicable: frozen, antenna, rebuilt, faults
+
+Its failing items, with the figures of these runs:
 
 ==========================  ============================================================
 Check                       Result

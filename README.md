@@ -48,7 +48,7 @@ not been routed in detail yet.
 | Top detailed route | no violation | 1,921 router violations after 9 passes (capped) | same |
 | Top static IR, func and shift workloads | at most 2.0% | 2.072% and 2.031% on VDD | same (sign-off `--only power,ir`, see the record) |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN on the pending hold; top OPEN on its pending misses once the two items that a parallel partition run disturbed are taken from their reruns | `runs/clean_signoff.rst`, 438509f |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN on the pending hold; top OPEN, every miss on the pending list (whole rerun) | `runs/clean_signoff.rst`, 438509f |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -160,8 +160,8 @@ Open, in the order the next work takes them (each with its figure in
   sign-off steps were then run by hand with the same commands, the top's two runs
   side by side, to land within the session, and a partition run started alongside
   the top's emptied the partition's report while the top's read it, which made the
-  top's `ir` and `levels` items fail. Both were run again with `--only` and a whole
-  rerun of the top followed (`runs/clean_signoff.rst`).
+  top's `ir` and `levels` items fail. Both were run again with `--only`, and a whole
+  rerun of the top gave SIGNOFF OPEN (`runs/clean_signoff.rst`).
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
