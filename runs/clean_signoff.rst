@@ -182,7 +182,7 @@ Layout figures                      pass: utilization 61.1% (partition) and 77.4
 Four-state simulation after reset   pass (``XCHECK PASS``, final netlists of both levels)
 Shift simulation, partition         pass, 48 checks on the final netlist
 Shift simulation, top               pass, 157 checks on the final netlists of both levels:
-                                    chains of 2,352 to 2,398 flops; busiest edge 25.2%
+                                    chains of 2,347 to 2,398 flops; busiest edge 25.2%
                                     of 19,001 scan flops
 Floorplan check, partition          pass
 ==================================  ====================================================
