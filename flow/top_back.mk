@@ -6,6 +6,7 @@ top_back_BUILD := $(kenitra_nse_BUILD)
 top_back_SDC   := $(kenitra_nse_SDC)
 TOP_SCRIPTS    := flow/kenitra_nse
 TOP_BACK_TCL   := $(TOP_SCRIPTS)/back.tcl $(TOP_SCRIPTS)/scan_enable.tcl $(TOP_SCRIPTS)/scan_enable_tree.tcl \
+                  $(TOP_SCRIPTS)/test_balance.tcl \
                   $(TOP_SCRIPTS)/group_trunks.tcl
 
 # Lane views

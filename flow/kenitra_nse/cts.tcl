@@ -46,7 +46,11 @@ foreach net $tree_nets {
   lappend group_names [$net getName]
 }
 configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
-clock_tree_synthesis -clk_nets $group_names -sink_clustering_enable \
+# No non-default rule on the tree nets: the global router of
+# runs/top_route_5.rst dropped it on six root nets in the crowded band anyway,
+# one at a time, each drop followed by ten more congestion rounds (53 minutes
+# for the stage, against 16 without the drops).
+clock_tree_synthesis -clk_nets $group_names -sink_clustering_enable -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -174,6 +178,48 @@ proc insert_root_buffers { net count } {
   }
 }
 
+# Buffers on one input of a clock mux, so that they delay one mode alone: B1
+# takes the functional clock and A1 the phase gate (rtl/nse_clk_mux.v). Each
+# new buffer goes next to the pin, after those already there. The first
+# buffer of a chain stands beside the net's driver when FIRST_AT_DRIVER is
+# set, so that a phase gate drives a short wire.
+proc insert_mux_input_buffers { net pin count first_at_driver } {
+  set block [ord::get_db_block]
+  set mux NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set mux [$iterm getInst]
+    }
+  }
+  if { $mux == "NULL" || [[$mux getMaster] getName] ni {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_SL} } {
+    error "[$net getName] is not driven by a clock mux"
+  }
+  set iterm [$mux findITerm $pin]
+  lassign [box_center [$mux getBBox]] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set input [$iterm getNet]
+    set bx $x
+    set by $y
+    if { $first_at_driver && ![string match clknet_balance_* [$input getName]] } {
+      foreach other [$input getITerms] {
+        if { [$other isOutputSignal] } {
+          lassign [box_center [[$other getInst] getBBox]] bx by
+        }
+      }
+    }
+    set index [incr ::balance_buffers]
+    set buffer [odb::dbInst_create $block $::balance_master "clkbuf_balance_$index"]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_balance_$index"]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+  }
+}
+
 if { [llength $tap_nets] > 0 } {
   balance_group_taps $tap_nets $::env(CTS_BALANCE_PS) 31.0
 }
@@ -292,8 +338,12 @@ for { set round 0 } { $round < 24 } { incr round } {
     break
   }
 
+  # The functional balance goes on the muxes' functional inputs: at their
+  # outputs it delayed the test clocks too, and the clean rebuild's capture
+  # hold missed by 293 ps at SS where a ring group's 14 balance buffers stood
+  # between its phase gate and its registers (runs/top_route_5.rst).
   foreach {net count} $work {
-    insert_root_buffers $net $count
+    insert_mux_input_buffers $net B1 $count 0
   }
   global_connect
   set probe [list [[lindex $work 0] getName] [lindex $work 1] [dict get $values [[lindex $work 0] getName]]]
@@ -302,6 +352,20 @@ if { $round == 24 } {
   error "tree balance did not settle in 24 rounds"
 }
 puts "Tree balance: $::balance_buffers buffers of $::env(CTS_BALANCE_BUFFER) at the muxes"
+
+# Test-mode balance
+# In capture one clock leaves all four phase gates, and in shift each phase
+# reaches its lanes and its register group through their muxes' test
+# inputs, which the functional balance above does not touch. Each tree and
+# each lane gets buffers on its muxes' test inputs (A1) until its mean
+# register latency in capture at SS is within CTS_BALANCE_PS of the latest.
+source [file dirname [info script]]/test_balance.tcl
+set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
+if { [info exists ::env(CAPTURE_SDC)] } {
+  set capture_sdc $::env(CAPTURE_SDC)
+}
+balance_test_mode $capture_sdc $insertion_clk $insertion_ring $tolerance $step \
+  $reports/6_cts_test_balance.rpt
 
 detailed_placement
 estimate_parasitics -placement
