@@ -50,7 +50,7 @@ top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENTS=M2:0.25,M3:0.25,M4:0.
 
 $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
   $(TOP_SCRIPTS)/global_route.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/placement_plan.tcl $(TOP_SCRIPTS)/cut_demand.tcl \
-  $(TOP_SCRIPTS)/scan_hold.tcl flow/sdc/kenitra_nse_shift.sdc \
+  $(TOP_SCRIPTS)/scan_hold.tcl flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/6_cts.odb $(TOP_LANE_VIEW_FILES)))
 
 # Lane clock pins in shift and capture

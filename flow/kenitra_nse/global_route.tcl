@@ -113,9 +113,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold of the scan paths in shift, which the func repair does not see
+# Hold in shift and capture, which the func repair does not see
 source [file dirname [info script]]/scan_hold.tcl
-repair_scan_hold $::env(SHIFT_SDC) $::env(HOLD_MARGIN) 4 $reports/7_grt_scan_hold.rpt
+set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
+repair_test_hold [list $::env(SHIFT_SDC):slow $::env(SHIFT_SDC):fast $capture_sdc:slow $capture_sdc:fast] \
+  $::env(HOLD_MARGIN) 4 $reports/7_grt_scan_hold.rpt
 set hold_buffers [new_instances $after_setup]
 detailed_placement
 check_placement -verbose

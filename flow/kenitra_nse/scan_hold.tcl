@@ -1,25 +1,29 @@
-# kenitra_nse hold of the scan paths in shift
+# kenitra_nse hold in the test modes
 #
 # In shift one phase clock reaches a register group through its clk tree and
-# its ring_clk tree, which the func balance leaves apart, and where a chain
-# steps from the ring node's shift register to the group's clk registers it
-# missed hold by 74.8 ps at FF in the clean rebuild (runs/clean_signoff.rst).
-# The flow's own repair runs in func only. A scan input is used in shift alone,
-# so each such SI pin that misses hold in shift gets delay cells of its own,
-# and no functional path changes.
+# its ring_clk tree, and where a chain steps from the ring node's shift
+# register to the group's clk registers it missed hold by 74.8 ps at FF in
+# the clean rebuild (runs/clean_signoff.rst). In capture one clock reaches
+# both ends of the synchronizers between the ring and core domains, whose
+# first stages missed hold by up to 52.6 ps at SS on the test-balanced tree
+# (commit 6225e9e). The flow's own repair runs in func only, where these are
+# scan-only or asynchronous paths. Each endpoint that misses hold in a test
+# mode gets delay cells of its own at the pin, when it is a scan input (used
+# in shift alone) or when its functional setup slack leaves room for them.
 
 namespace eval scan_hold {
   variable directory [file dirname [info script]]
+  # Functional setup slack (ps, worst of the loaded corners) that a data pin
+  # must have to take delay cells; a delay cell takes up to about 60 ps at SS.
+  variable setup_floor 150.0
+  # Hold that one delay cell adds at FF, for the count of a first insertion
+  variable cell_hold 20.0
 }
 
-# Scan inputs under the margin at one corner in shift, from a session of its own
+# Endpoints under the margin at one corner in one mode, from a session of its own
 proc scan_hold_timing { database corner sdc margin_ps } {
   set ::clock_tree_built 1
-  if { $corner == "slow" } {
-    read_one_corner slow
-  } else {
-    read_one_corner fast
-  }
+  read_one_corner $corner
   read_db $database
   set_layers
   read_sdc $sdc
@@ -29,82 +33,133 @@ proc scan_hold_timing { database corner sdc margin_ps } {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                       -slack_max [expr { $margin_ps * 1e-12 }]] {
     set pin [$path_end pin]
-    if { [get_property $pin lib_pin_name] != "SI" } {
-      continue
+    if { [$pin is_top_level_port] } {
+      set lib_pin port
+    } else {
+      set lib_pin [get_property $pin lib_pin_name]
     }
-    puts [format "scan_hold %s %s %.1f" $corner [get_full_name $pin] [expr { [$path_end slack] * 1e12 }]]
+    puts [format "scan_hold %s %s %s %.1f" $corner [get_full_name $pin] $lib_pin \
+      [expr { [$path_end slack] * 1e12 }]]
     incr count
   }
   puts "scan_hold_done $corner $count"
 }
 
-proc scan_hold::measure { sdc margin_ps } {
+# Failing endpoints of every check, {pin {lib_pin slack}} with the worst slack
+# of the checks. Each check is SDC:CORNER; the checks run side by side.
+proc scan_hold::measure { checks margin_ps } {
   variable directory
   set file [file join $::env(BUILD_DIR) scan_hold.odb]
-  set script [file join $::env(BUILD_DIR) scan_hold.tcl]
   write_db $file
+  set threads [expr { max(1, [ord::thread_count] / [llength $checks]) }]
+  set jobs {}
+  set index 0
+  foreach check $checks {
+    lassign [split $check :] sdc corner
+    set script [file join $::env(BUILD_DIR) scan_hold_$index.tcl]
+    set stream [open $script w]
+    puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
+    puts $stream "source $directory/back.tcl"
+    puts $stream "source $directory/scan_hold.tcl"
+    puts $stream [list scan_hold_timing $file $corner $sdc $margin_ps]
+    close $stream
+    set log [file join $::env(BUILD_DIR) logs scan_hold_[file rootname [file tail $sdc]]_$corner.log]
+    set status [file join $::env(BUILD_DIR) scan_hold_$index.status]
+    file delete $status
+    exec sh -c "openroad -exit -no_init -threads $threads $script > $log 2>&1; echo \$? > $status" &
+    lappend jobs [list $check $script $log $status]
+    incr index
+  }
   set found [dict create]
-  set stream [open $script w]
-  puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
-  puts $stream "source $directory/back.tcl"
-  puts $stream "source $directory/scan_hold.tcl"
-  puts $stream [list scan_hold_timing $file fast $sdc $margin_ps]
-  close $stream
-  set log [file join $::env(BUILD_DIR) logs scan_hold_fast.log]
-  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>@1 }] } {
-    error "shift hold timing at FF failed, see $log"
+  foreach job $jobs {
+    lassign $job check script log status
+    while { ![file exists $status] || [file size $status] == 0 } {
+      after 2000
+    }
+    set stream [open $status]
+    set code [string trim [read $stream]]
+    close $stream
+    if { $code != 0 } {
+      error "test-mode hold timing $check failed (exit $code), see $log"
+    }
+    set stream [open $log]
+    set output [read $stream]
+    close $stream
+    lassign [split $check :] sdc corner
+    if { ![regexp -line "^scan_hold_done $corner (\\d+)\$" $output -> count] } {
+      error "no test-mode hold figures in $log"
+    }
+    set lines [regexp -all -inline -line "^scan_hold $corner (\\S+) (\\S+) (\\S+)\$" $output]
+    if { [llength $lines] / 4 != $count } {
+      error "read [expr { [llength $lines] / 4 }] of $count test-mode hold figures from $log"
+    }
+    foreach {line pin lib_pin slack} $lines {
+      if { ![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 1] } {
+        dict set found $pin [list $lib_pin $slack $check]
+      }
+    }
+    file delete $script $status
   }
-  set stream [open $log]
-  set output [read $stream]
-  close $stream
-  if { ![regexp -line {^scan_hold_done fast (\d+)$} $output -> count] } {
-    error "no shift hold figures in $log"
-  }
-  foreach {line pin slack} [regexp -all -inline -line {^scan_hold fast (\S+) (\S+)$} $output] {
-    dict set found $pin $slack
-  }
-  if { [dict size $found] != $count } {
-    error "read [dict size $found] of $count shift hold figures from $log"
-  }
-  file delete $file $script
+  file delete $file
   return $found
 }
 
-# Delay cells at each failing scan input, a round at a time, until none is
-# left under the margin at FF or ROUNDS rounds have run
-proc repair_scan_hold { sdc margin_ps rounds report } {
-  set block [ord::get_db_block]
+# Delay cells at each failing endpoint, a round at a time, until none is
+# left under the margin in any check or ROUNDS rounds have run. The parent
+# session holds the functional constraints, which give each data pin's setup
+# slack.
+proc repair_test_hold { checks margin_ps rounds report } {
   set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
   unset_dont_use $cell
   set added 0
   set stream [open $report w]
+  puts $stream "kenitra_nse hold in the test modes: [join $checks {, }] (placement estimate)"
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set failing [scan_hold::measure $sdc $margin_ps]
+    set failing [scan_hold::measure $checks $margin_ps]
     set worst 0.0
-    dict for {pin slack} $failing {
-      set worst [expr { min($worst, $slack) }]
+    dict for {pin entry} $failing {
+      set worst [expr { min($worst, [lindex $entry 1]) }]
     }
-    puts $stream [format "round %d: %d scan inputs under %.0f ps in shift at FF, worst %.1f ps" \
+    puts $stream [format "round %d: %d endpoints under %.0f ps, worst %.1f ps" \
       $round [dict size $failing] $margin_ps $worst]
-    if { [dict size $failing] == 0 } {
+    if { [dict size $failing] == 0 || $round == $rounds } {
+      dict for {pin entry} $failing {
+        puts $stream "  left: $pin [lindex $entry 1] ps ([lindex $entry 2])"
+      }
       break
     }
-    if { $round == $rounds } {
-      break
-    }
-    dict for {pin slack} $failing {
+    dict for {pin entry} $failing {
+      lassign $entry lib_pin slack check
       set sta_pin [sta::find_pin $pin]
       if { $sta_pin == "NULL" } {
         error "no pin $pin"
       }
-      insert_buffer -buffer_cell $cell -net [$sta_pin net] -load_pins [list $sta_pin] \
-        -buffer_name scan_hold_$added -net_name scan_hold_net_$added
-      incr added
+      if { $lib_pin == "port" } {
+        puts $stream "  skipped: output port $pin $slack ps in $check"
+        continue
+      }
+      if { $lib_pin != "SI" } {
+        set setup [get_property $sta_pin slack_max]
+        if { $setup != "INF" && $setup < $scan_hold::setup_floor } {
+          puts $stream "  skipped: $pin $slack ps in $check, functional setup slack $setup ps"
+          continue
+        }
+      }
+      set count [expr { max(1, int(ceil(($margin_ps - $slack) / $scan_hold::cell_hold))) }]
+      set count [expr { min($count, 4) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        insert_buffer -buffer_cell $cell -net [$sta_pin net] -load_pins [list $sta_pin] \
+          -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+        incr added
+      }
+      puts $stream "  $pin $slack ps in $check: $count delay cells"
     }
     detailed_placement
+    estimate_parasitics -placement
   }
   set_dont_use $::env(DONT_USE_CELLS)
   puts $stream "delay cells added: $added"
   close $stream
-  puts "Scan hold: $added delay cells at scan inputs"
+  puts [exec cat $report]
+  puts "Test-mode hold: $added delay cells"
 }
