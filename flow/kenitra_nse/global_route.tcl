@@ -20,21 +20,6 @@ foreach entry [split $::env(GRT_ADJUSTMENTS) ,] {
   lassign [split $entry :] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Regions that keep more of their tracks, GRT_REGION_ADJUSTMENTS as
-# x0:y0:x1:y1:layer:adjustment entries (um), so that the router takes the
-# through nets elsewhere where a box of dense pins meets the band's peak
-# demand.
-if { [info exists ::env(GRT_REGION_ADJUSTMENTS)] } {
-  foreach entry [split $::env(GRT_REGION_ADJUSTMENTS) ,] {
-    set fields [split $entry :]
-    if { [llength $fields] != 6 } {
-      error "GRT_REGION_ADJUSTMENTS entry $entry is not x0:y0:x1:y1:layer:adjustment"
-    }
-    lassign $fields x0 y0 x1 y1 layer adjustment
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
-    puts "Global route: $layer keeps [expr { 100 * $adjustment }]% of its tracks in ($x0, $y0) - ($x1, $y1) um"
-  }
-}
 #
 # The router stops after GRT_ITERATIONS rounds with what overflow is left,
 # and the stage reports it. The first route of this floorplan still had
