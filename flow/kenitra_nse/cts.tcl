@@ -46,11 +46,7 @@ foreach net $tree_nets {
   lappend group_names [$net getName]
 }
 configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
-# No non-default rule on the tree nets: the global router of
-# runs/top_route_5.rst dropped it on six root nets in the crowded band anyway,
-# one at a time, each drop followed by ten more congestion rounds (53 minutes
-# for the stage, against 16 without the drops).
-clock_tree_synthesis -clk_nets $group_names -sink_clustering_enable -apply_ndr none \
+clock_tree_synthesis -clk_nets $group_names -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -root_buf $::env(CTS_ROOT_BUFFER) \

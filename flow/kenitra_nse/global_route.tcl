@@ -80,9 +80,7 @@ set_wire_rc -signal -resistance [expr { $wire_resistance * $scale }] \
 estimate_parasitics -placement
 top_timing_summary $reports/7_grt_scaled.rpt "scaled placement estimate, before repair"
 
-# Slew and load with a margin: the routed top of runs/top_route_5.rst had 98
-# pins over the 320 ps limit at SS on band nets that this estimate saw short.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design
 set before [instance_names]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set after_setup [instance_names]
