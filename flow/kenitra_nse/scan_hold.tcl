@@ -8,14 +8,16 @@
 # first stages missed hold by up to 52.6 ps at SS on the test-balanced tree
 # (commit 6225e9e). The flow's own repair runs in func only, where these are
 # scan-only or asynchronous paths. Each endpoint that misses hold in a test
-# mode gets delay cells of its own at the pin, when it is a scan input (used
-# in shift alone) or when its functional setup slack leaves room for them.
+# mode gets delay cells of its own at the pin: a scan input (used in shift
+# alone) as many as it needs, a data pin as many as its functional setup
+# slack leaves room for.
 
 namespace eval scan_hold {
   variable directory [file dirname [info script]]
-  # Functional setup slack (ps, worst of the loaded corners) that a data pin
-  # must have to take delay cells; a delay cell takes up to about 60 ps at SS.
-  variable setup_floor 150.0
+  # Functional setup that a data pin gives up for each delay cell (ps at SS,
+  # with room), and the setup slack it keeps in any case
+  variable cell_setup 25.0
+  variable setup_keep 10.0
   # Hold that one delay cell adds at FF, for the count of a first insertion
   variable cell_hold 20.0
 }
@@ -138,15 +140,21 @@ proc repair_test_hold { checks margin_ps rounds report } {
         puts $stream "  skipped: output port $pin $slack ps in $check"
         continue
       }
-      if { $lib_pin != "SI" } {
-        set setup [get_property $sta_pin slack_max]
-        if { $setup != "INF" && $setup < $scan_hold::setup_floor } {
-          puts $stream "  skipped: $pin $slack ps in $check, functional setup slack $setup ps"
-          continue
-        }
-      }
       set count [expr { max(1, int(ceil(($margin_ps - $slack) / $scan_hold::cell_hold))) }]
       set count [expr { min($count, 4) }]
+      # A data pin takes only the cells that its functional setup slack
+      # leaves room for
+      if { $lib_pin != "SI" } {
+        set setup [get_property $sta_pin slack_max]
+        if { $setup != "INF" } {
+          set room [expr { int(floor(($setup - $scan_hold::setup_keep) / $scan_hold::cell_setup)) }]
+          if { $room < 1 } {
+            puts $stream [format "  skipped: %s %.1f ps in %s, functional setup slack %.1f ps" $pin $slack $check $setup]
+            continue
+          }
+          set count [expr { min($count, $room) }]
+        }
+      }
       for { set i 0 } { $i < $count } { incr i } {
         insert_buffer -buffer_cell $cell -net [$sta_pin net] -load_pins [list $sta_pin] \
           -buffer_name scan_hold_$added -net_name scan_hold_net_$added
