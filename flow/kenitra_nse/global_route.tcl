@@ -83,8 +83,9 @@ top_timing_summary $reports/7_grt_scaled.rpt "scaled placement estimate, before 
 # A fanout limit for the electrical repair alone, not in the constraints, so
 # that sign-off's checks are unchanged: 70 of the 98 slew misses at SS of
 # runs/top_route_5.rst sat on three return-mux select nets in lane 2's box,
-# each of 52 to 64 loads on one buffer.
-set_max_fanout 20 [current_design]
+# each of 52 to 64 loads on one buffer. At 20 it also split the descriptor
+# valid nets, whose port paths then took a 60 ps buffer stage.
+set_max_fanout 40 [current_design]
 repair_design
 set before [instance_names]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose

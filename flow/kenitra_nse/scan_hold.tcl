@@ -14,9 +14,11 @@
 
 namespace eval scan_hold {
   variable directory [file dirname [info script]]
-  # Functional setup that a data pin gives up for each delay cell (ps at SS,
-  # with room), and the setup slack it keeps in any case
-  variable cell_setup 25.0
+  # Functional setup that a data pin gives up for each delay cell (ps at SS:
+  # an HB4xp67 took 104.6 ps on a descriptor skid register's D pin in the
+  # second rebuild, which then missed setup by 142.7 ps), and the setup slack
+  # it keeps in any case
+  variable cell_setup 110.0
   variable setup_keep 10.0
   # Hold that one delay cell adds at FF, for the count of a first insertion
   variable cell_hold 20.0
