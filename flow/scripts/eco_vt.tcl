@@ -89,16 +89,33 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   }
 
   # Cells of the failing data paths
+  # A path's pins begin with its launch clock's network when clocks are
+  # propagated (for an input port, the network to its reference register).
+  # Those cells are skipped up to the launching register or port: the
+  # routed top's ECO of runs/top_route_6.rst swapped group 0's trunk
+  # buffers and clock mux, moved the group's clock and broke hold at SS
+  # (-45.4 ps), which this ECO does not time.
   set chosen [dict create]
   foreach path_end $paths {
+    set data 0
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if { $inst == "NULL" } {
+        set data 1
         continue
       }
       # Ports belong to the top instance, which has no cell
       set db_inst [sta::sta_to_db_inst $inst]
       if { $db_inst == "NULL" } {
+        set data 1
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if { [[$db_inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] } {
+        set data 1
+        continue
+      }
+      if { !$data } {
         continue
       }
       set name [$db_inst getName]
