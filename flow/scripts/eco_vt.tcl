@@ -80,6 +80,15 @@ puts $summary "[[ord::get_db_block] getName] setup ECO by flavour swap"
 puts $summary [format "before: slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
   [worst max slow] [worst min fast]]
 
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [get_full_name $net] 1
+}
+if { [dict size $clock_nets] == 0 } {
+  error "no clock net found, so the ECO could not keep off the clock network"
+}
+puts $summary "[dict size $clock_nets] clock nets left alone"
+
 set swaps {}
 for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
@@ -89,33 +98,26 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   }
 
   # Cells of the failing data paths
-  # A path's pins begin with its launch clock's network when clocks are
-  # propagated (for an input port, the network to its reference register).
-  # Those cells are skipped up to the launching register or port: the
-  # routed top's ECO of runs/top_route_6.rst swapped group 0's trunk
-  # buffers and clock mux, moved the group's clock and broke hold at SS
-  # (-45.4 ps), which this ECO does not time.
+  # With propagated clocks a path's pins begin with its launch clock's
+  # network (for an input port, the network to its reference register).
+  # Cells on clock nets are skipped: the routed top's ECO of
+  # runs/top_route_6.rst swapped group 0's trunk buffers and clock mux, moved
+  # the group's clock and broke hold at SS (-45.4 ps), which this ECO does not
+  # time.
   set chosen [dict create]
   foreach path_end $paths {
-    set data 0
     foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if { $net != "NULL" && [dict exists $clock_nets [get_full_name $net]] } {
+        continue
+      }
       set inst [$pin instance]
       if { $inst == "NULL" } {
-        set data 1
         continue
       }
       # Ports belong to the top instance, which has no cell
       set db_inst [sta::sta_to_db_inst $inst]
       if { $db_inst == "NULL" } {
-        set data 1
-        continue
-      }
-      set master [[$db_inst getMaster] getName]
-      if { [[$db_inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] } {
-        set data 1
-        continue
-      }
-      if { !$data } {
         continue
       }
       set name [$db_inst getName]
