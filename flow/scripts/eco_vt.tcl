@@ -82,7 +82,7 @@ puts $summary [format "before: slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
 
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
-  dict set clock_nets [get_full_name $net] 1
+  dict set clock_nets [$net getName] 1
 }
 if { [dict size $clock_nets] == 0 } {
   error "no clock net found, so the ECO could not keep off the clock network"
@@ -108,8 +108,11 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
       set net [$pin net]
-      if { $net != "NULL" && [dict exists $clock_nets [get_full_name $net]] } {
-        continue
+      if { $net != "NULL" } {
+        set db_net [sta::sta_to_db_net $net]
+        if { $db_net != "NULL" && [dict exists $clock_nets [$db_net getName]] } {
+          continue
+        }
       }
       set inst [$pin instance]
       if { $inst == "NULL" } {
