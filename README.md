@@ -11,15 +11,25 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is: its whole sign-off run gives
 SIGNOFF PASS (`runs/lane_budget_signoff.rst`, partition built at 1bc791c). The top was
-rebuilt on that partition with the flow of 2464f66 and routed in four capped passes,
-and after a flavour-swap ECO its sign-off meets setup in every mode and corner and
-hold in func (`runs/top_route_5.rst`). It still misses routing (1,992 router
-violations left in the middle of the band), LVS shorts and DRC from those, hold in
-shift and capture, slew on long band nets and static IR on VDD by 0.08 points; every
-miss is in `signoff/pending`. `make signoff` has not yet run from a clean checkout on
-this flow; the last clean rebuild is that of 438509f (`runs/clean_signoff.rst`).
+rebuilt on that partition with this pass's test-mode clock balance and test-mode hold
+repair (`runs/top_test_balance.rst`), and routed in four capped passes
+(`runs/top_route_6.rst`). Its sign-off passes 22 checks. Static IR now meets in both
+workloads (1.655% and 1.428% on VDD), and the capture miss on the snapshot registers
+is gone. It still misses:
 
-![top, routed in runs/top_route_5.rst](runs/pictures/top_route_5.png)
+- setup at SS (-83.7 ps), because the group trunks routed longer than on the
+  previous route (`runs/top_route_5.rst`, where setup met);
+- hold in every mode on bank write-data pins and descriptor skid registers (worst
+  -77.9 ps, capture at FF);
+- routing (2,258 router violations in the middle of the band), with the LVS shorts
+  and DRC markers that come from it;
+- slew at SS, and clock-port skew and clock-pin slew.
+
+Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
+checkout on this flow; the last clean rebuild is that of 438509f
+(`runs/clean_signoff.rst`).
+
+![top, routed in runs/top_route_6.rst](runs/pictures/top_route_6.png)
 
 ## Targets
 
@@ -37,16 +47,16 @@ this flow; the last clean rebuild is that of 438509f (`runs/clean_signoff.rst`).
 | Partition hold, routed, shift and capture | 0 | +6.6 ps at FF, +21.0 ps at TT (10 ps clock-port budget) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | same; shift workload run with `-D workload=shift` |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, every mode and corner | 0 | met in sign-off (flow's report after the ECO: -10.9 ps at SS on its own extraction) | `runs/top_route_5.rst`, flow of 2464f66, ECO and final at d25ad55 |
-| Top setup slack, global route after repair, SS | 0 | -19.2 ps | same, 2464f66 |
-| Top hold, routed | 0 | func met; shift -15.9 ps at SS (input ports into lane 2), -8.0 ps at FF (one scan input); capture -293 ps at SS (snapshot registers between a group's clk and ring trees) | same |
-| Top hold buffers | under 10% of cell area | 2.73% (1,202 buffers) | same |
-| Top global route overflow | 0 | 94 after repair | same |
-| Top detailed route | no violation | 1,992 router violations after 4 passes (capped for time) | same |
-| Top static IR, func and shift workloads | at most 2.0% | 2.076% and 2.031% on VDD | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 3.0 ps at SS in shift | same, `make clock-skew` |
+| Top setup slack, routed, every mode and corner | 0 | -83.7 ps at SS in func (116 endpoints); the previous route met it (`runs/top_route_5.rst`, +6.3 ps) | `runs/top_route_6.rst`, flow of de8b7d5, ECO and final at 2f1eb48 |
+| Top setup slack, global route after repair, SS | 0 | -73.3 ps (-19.2 ps on the previous route) | same, de8b7d5 |
+| Top hold, routed | 0 | func -23.2 ps at SS and -44.5 ps at FF; shift -12.4 ps at SS and -25.9 ps at FF; capture -39.4 ps at SS and -77.9 ps at FF; the worst in every mode on bank write-data pins and descriptor skid registers (capture was -293 ps on the snapshot registers before the test-mode balance) | same |
+| Top hold buffers | under 10% of cell area | 2.37% (1,049 buffers, flow's final report) | same |
+| Top global route overflow | 0 | 114 after repair | same |
+| Top detailed route | no violation | 2,258 router violations after 4 passes (capped for time) | same |
+| Top static IR, func and shift workloads | at most 2.0% | 1.655% and 1.428% on VDD, 1.722% and 1.298% on VSS | same (shift with `-D workload=shift --only power,ir`) |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 3.0 ps at SS in shift | `runs/top_route_5.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed, open on routing, DRC, LVS, hold in shift and capture, slew, clocks and IR (its `slack` fails only on two pending rows that no longer fail, since removed) | `runs/lane_budget_signoff.rst`; `runs/top_route_5.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed, failed on slack (setup and hold), open on routing, DRC, LVS, slew, clocks and record (`ir` failed only on its pending row, since removed) | `runs/lane_budget_signoff.rst`; `runs/top_route_6.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -122,25 +132,33 @@ views`.
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top (`runs/top_route_5.rst`, built on the signed-off partition at 2464f66, its
-  ECO and final at later commits): global route after repair -19.2 ps (clean rebuild
-  -154.8 ps), four detailed-route passes in 74 minutes leaving 1,992 violations, most
-  of them in the middle of the band over lane 2 where the horizontal demand is 95% of
-  the free tracks, and after a 982-cell flavour-swap ECO setup -10.9 ps at SS and FF
-  hold +0.9 ps on the flow's extraction. Sign-off: 22 checks pass, equivalence and `levels` among them; setup meets in every mode and corner (+6.3 ps).
-- Routing capacity at the middle of the band: the bank output lines tried this pass
-  moved the demand without lowering it (`runs/top_bank_lines.rst`); filling the return
-  boxes evenly took the violations off the box edges (`runs/top_box_spread.rst`). Next:
-  horizontal tracks at x = 160 to 180 um (fewer M6 straps in the band's middle, or the
-  allocator moved off the central cut), then the route to convergence.
-- Test-mode clock balance: in shift a lane's clock pin is not balanced against the
-  top registers of its phase (the clean rebuild's tuple output hold, -35.5 ps), and a
-  group's ring and clk trees are apart (shift hold, -74.8 ps); the global-route stage
-  now repairs the scan inputs' hold in shift (adfd236), which no routed top has yet.
-- The global-route stage took 53 minutes, as the router dropped the non-default rule
-  of six trunk tap nets one at a time, with ten congestion rounds after each.
-- Static IR: the lanes now take M7 at twice the density (f1ebea9, not in the routed
-  run); the remaining hot spot of the floorplan estimate is in the bank gaps.
+- The top (`runs/top_route_6.rst`, built on the signed-off partition with the flow of
+  de8b7d5, its ECO and final at 2f1eb48). The global route after repair read
+  -73.3 ps, four detailed-route passes left 2,258 violations, and the flavour-swap
+  ECO, now kept off the clock nets, reached -83.7 ps at SS. Sign-off passes 22
+  checks. IR meets in both workloads.
+- Group trunks: the long trunk nets route at 1.5 to 2.4 times their length through
+  the crowded band, and their stages moved by 20 to 40 ps between two routes of the
+  same placement. The groups' routed skew then sets the allocator's setup and the
+  hold between groups. Next: route the trunks before the signal nets or over the
+  bank row, or balance the groups again on the routed estimate.
+- Bank clocks: each bank's clock buffer hangs on the nearest leaf of whichever group
+  tree is there, and on this route it was 87 ps late against the fill slices that
+  write it. This is the worst hold in every mode. Next: hang each bank on its own
+  slice's group, and a hold ECO on the routed database.
+- Routing capacity at the middle of the band. Of the 1,543 nets across x = 170 um,
+  522 are bank bits (one crossing each) and 485 the allocator's unnamed request and
+  grant logic, spread along the band between the windows and the arbiters
+  (`runs/top_route_6.rst`). The bank output lines moved the demand without lowering
+  it (`runs/top_bank_lines.rst`), and region adjustments of the global router
+  misreported its resources (`runs/top_test_balance.rst`). Next: the allocator's
+  logic kept together, then the route to convergence.
+- Test modes: the mux-input balance (`runs/top_test_balance.rst`) took the capture
+  miss off the snapshot registers. Left: the descriptor skid registers, which have
+  too little functional setup for a delay cell (capture at SS), and the ring output
+  port's hold in shift (-12.9 ps).
+- Slew at SS (128 pins, worst 502 ps) wants a repair on the routed database. The
+  global-route stage's fanout limit of 40 took TT and FF to one pin each.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
