@@ -247,8 +247,12 @@ What the run shows
 * :doc:`top_route_5`'s setup closure rested partly on the ECO swapping clock cells,
   which this flow no longer does.
 
-Not run on this layout: the own flat timing, clock-skew check, layout figures,
-four-state run and shift simulation.
+The project's clock-skew check (``make clock-skew CHECKS_MODES="shift capture"``, on
+sign-off's netlists and parasitics) passed in shift and capture at SS, TT and FF. The
+two clock ports of each lane are at most 4.8 ps apart (SS), against the 10 ps budget.
+Capture-clock insertion is 898.8 ps at SS, with 154.3 ps of skew across all
+registers (sign-off checks the ports' registers, which pass). Not run on this layout:
+the own flat timing, layout figures, four-state run and shift simulation.
 
 .. image:: pictures/top_route_6.png
    :width: 600

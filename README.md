@@ -54,7 +54,7 @@ checkout on this flow; the last clean rebuild is that of 438509f
 | Top global route overflow | 0 | 114 after repair | same |
 | Top detailed route | no violation | 2,258 router violations after 4 passes (capped for time) | same |
 | Top static IR, func and shift workloads | at most 2.0% | 1.655% and 1.428% on VDD, 1.722% and 1.298% on VSS | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 3.0 ps at SS in shift | `runs/top_route_5.rst`, `make clock-skew` |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 4.8 ps at SS | `runs/top_route_6.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed, failed on slack (setup and hold), open on routing, DRC, LVS, slew, clocks and record (`ir` failed only on its pending row, since removed) | `runs/lane_budget_signoff.rst`; `runs/top_route_6.rst` |
 
