@@ -239,7 +239,11 @@ Yosys builds from the ASAP7 Liberty functions, a clock gate model of our own (th
 Liberty gives the gate as a state table only) and the project's SRAM models. The
 netlists are the stitched ones unless ``SCAN_FLUSH_LANE_NETLIST`` and
 ``SCAN_FLUSH_TOP_NETLIST`` name others. ``make own-checks`` names the final netlists
-(``9_final.v``) of both levels. Any mismatch fails the target.
+(``9_final.v``) of both levels and clears the targets' prerequisites, so that the map
+stays the one the routed netlist was stitched by: a stitch run again on a new
+placement writes a map that the routed netlist does not have, and the bench then
+fails on every flop it probes by the map (``runs/top_route_7.rst``). Any mismatch
+fails the target.
 
 At the partition, ``scan_en`` is held at 1 and one shift clock drives both clock
 ports. At the top, the bench starts test mode by the rule above: ``test_clk`` runs six

@@ -275,19 +275,57 @@ Lane port buffers              PASS    1,258 ports wired only to lane pins, none
 
 The four-state run (``xcheck-netlist``) passed, and the partition's shift simulation
 on its final netlist passed its 48 checks. The top's shift simulation
-(``scan-flush-top``) **failed**: 85 checks passed and 72 failed. The flush of every
-chain (length and polarity) and the edge limits pass; the load state, the state
-before each of the four captures and their unloads find 253 to 294 of about 2,375
-flops wrong in every chain, while the state after each capture is right, and the
-unload of the loaded pattern is right in every chain (0 bits wrong). The chains
-therefore shift end to end as the map says, and about 11% of the probed flop states
-disagree with the map's positions for them; the probes (``chain_probes.py``, each
-flop's ``QN`` by its name in ``scan_chains.txt``) are the first suspect. The last
-pass of this check was on the clean rebuild of 438509f (157 checks,
-:doc:`clean_signoff`); it was not run on :doc:`top_route_5` or :doc:`top_route_6`, so
-the change that broke it is not known, and the cause was not read. ``lane-check``
-(the partition's floorplan check) was run last; ``make own-checks`` ended with
-``OWN CHECKS FAIL: flat-timing clock-skew scan-flush-top``.
+(``scan-flush-top``) **failed** in that run: 85 checks passed and 72 failed. The flush
+of every chain (length and polarity) and the edge limits passed; the load state, the
+state before each of the four captures and their unloads found 253 to 294 of about
+2,375 flops wrong in every chain, while the state after each capture was right, and
+the unload of the loaded pattern was right in every chain (0 bits wrong).
+``lane-check`` (the partition's floorplan check) was run last; ``make own-checks``
+ended with ``OWN CHECKS FAIL: flat-timing clock-skew scan-flush-top``.
+
+Cause of the shift simulation failure (read in the next session)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain map that the bench read was not this route's. The own checks were started
+by a scratch launcher as ``make own-checks CHECKS_THREADS=12``, without
+``nse_lane_VIEWS_TARGET=lane-final-views``, which ``make signoff`` passes. The target
+``scan-flush-top`` has ``top-stitch`` as its prerequisite, so make built the early
+partition views over the routed ones (03:25), and with them reran the top's
+floorplan, global placement, placement and stitch (03:26 to 03:37). The stitch wrote a
+new ``scan_chains.txt`` for that new placement, and the bench then probed the routed
+netlist of the earlier placement by it. Flush and unload do not read the map's order,
+so they passed; every check that probes a flop by its place in the map failed.
+
+The bench was run again by hand (``scripts/scan_flush/run.sh kenitra_nse``, four
+threads) on the same final netlists of both levels with two other maps:
+
+=============================================  ============================================
+Chain map                                      Result
+=============================================  ============================================
+Copy of the map of this route's placement      157 passed, 0 failed
+(written 2026-12-26 12:26, kept in a scratch
+folder)
+Map of the clean rebuild of 438509f (chains    every check that reads the map failed,
+2,347 to 2,398 long)                           flush included (8 of 8 chains, lengths
+                                               2,347 to 2,398 against 2,375 and 2,376)
+=============================================  ============================================
+
+Every flop's probed state after the load matching the first map shows that map to be
+this netlist's. The routed top therefore shifts, loads, captures and unloads right in
+all eight chains, and the edge limit holds (busiest phase 25.2%). The second run shows
+the bench failing on a map that is not the netlist's.
+
+Two flow faults let this happen, and both are fixed in the commit that adds this
+section:
+
+* ``make own-checks`` now passes ``nse_lane_VIEWS_TARGET=lane-final-views`` itself and
+  clears the prerequisites of the two shift simulations (``SCAN_FLUSH_LANE_DEPS``,
+  ``SCAN_FLUSH_TOP_DEPS``), so that it rebuilds nothing.
+* A stage's stamp now also holds the digest of its outputs, and the stage reruns when
+  one of them has changed. The early and the routed partition views share file
+  names; after the early views had been written over the routed ones, ``make
+  lane-final-views`` reported its three view stages up to date. A stamp written
+  before this change holds the input digest alone and is judged by it.
 
 The flat func hold miss at SS is a boundary path: ``scan_in[0]`` into the scan input
 of ``u_lane0/u_rob.u_output.buffer_pair[0][76]``, whose clock arrives 103 ps after
@@ -322,9 +360,9 @@ What the run showed
   repair buffers out of it.
 * The lane clock ports in the test modes came 33.6 ps apart on this route, against
   4.8 ps before: the test-mode balance, too, needs the global route's estimate.
-* The top's shift simulation fails on the load and capture states (72 of 157 checks);
-  it has not passed since the clean rebuild of 438509f, and its cause comes first in
-  the next session, since a design that cannot be tested is no hand-off.
+* The top's shift simulation failed on the load and capture states (72 of 157 checks)
+  because the own checks' launcher rebuilt the chain map on a new placement; with the
+  map of this route's placement it passes all 157 checks (section above).
 
 Hold ECO on the routed database, trial (52c22a4)
 ------------------------------------------------

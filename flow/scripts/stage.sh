@@ -13,6 +13,11 @@ exec 9> "$(dirname "$stamp")/lock"
 flock 9
 
 # Input digest
+# The stamp holds it on its first line and the digest of the outputs on its
+# second, so that a stage reruns when another stage has overwritten one of its
+# outputs (the early and the routed partition views share file names). A
+# stamp of one line, written before the second line was kept, checks the
+# inputs alone.
 for file in $inputs; do
   if [ ! -f "$file" ]; then
     echo "$name: missing input $file" >&2
@@ -21,11 +26,24 @@ for file in $inputs; do
 done
 digest=$( { sha256sum $inputs; printf '%s\n' "$settings"; } | sha256sum | cut -d' ' -f1)
 
+output_digest() {
+  sha256sum $outputs | sha256sum | cut -d' ' -f1
+}
+
 current=yes
-[ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ] || current=no
 for file in $outputs; do
   [ -f "$file" ] || current=no
 done
+if [ $current = yes ] && [ -f "$stamp" ]; then
+  [ "$(sed -n 1p "$stamp")" = "$digest" ] || current=no
+  recorded=$(sed -n 2p "$stamp")
+  if [ $current = yes ] && [ -n "$recorded" ] && [ "$recorded" != "$(output_digest)" ]; then
+    echo "$name: an output changed since the stage ran"
+    current=no
+  fi
+else
+  current=no
+fi
 if [ $current = yes ]; then
   echo "$name: up to date"
   exit 0
@@ -47,5 +65,5 @@ for file in $outputs; do
     exit 1
   fi
 done
-echo "$digest" > "$stamp"
+printf '%s\n%s\n' "$digest" "$(output_digest)" > "$stamp"
 echo "$name: done in $(( $(date +%s) - start )) s" | tee -a "$log"

@@ -82,9 +82,12 @@ lane-port-buffers:
 CHECKS_LANE_NETLIST ?= build/nse_lane/9_final.v
 CHECKS_TOP_NETLIST  ?= build/kenitra_nse/9_final.v
 OWN_CHECKS := flat-timing clock-skew layout-figures lane-port-buffers xcheck-netlist scan-flush-lane scan-flush-top lane-check
+# They read the built layouts and rebuild nothing: the scan runs clear their
+# prerequisites, and the partition's views stay the routed ones.
 OWN_CHECKS_VARS := NETLIST_TOP=$(CHECKS_TOP_NETLIST) NETLIST_LANE=$(CHECKS_LANE_NETLIST) \
                    SCAN_FLUSH_LANE_NETLIST=$(CHECKS_LANE_NETLIST) SCAN_FLUSH_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
-                   SCAN_FLUSH_THREADS=$(CHECKS_THREADS)
+                   SCAN_FLUSH_THREADS=$(CHECKS_THREADS) SCAN_FLUSH_LANE_DEPS= SCAN_FLUSH_TOP_DEPS= \
+                   nse_lane_VIEWS_TARGET=lane-final-views
 
 own-checks:
 	@failed=""; \

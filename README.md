@@ -27,8 +27,10 @@ checks pass and every miss is on the pending list. Against the run before
 - routing still fails: 1,756 router violations, half of them in one 10 um square of
   lane 2's return box at 20.9 pins a square micron;
 - the project's own lane clock-port check fails in shift and capture (33.6 ps, budget
-  10 ps; 4.8 ps before), flat timing fails on hold across the lane boundary, and the
-  top's shift simulation fails on its load and capture states (72 of 157 checks).
+  10 ps; 4.8 ps before), and flat timing fails on hold across the lane boundary. The
+  top's shift simulation passes all 157 checks on this layout with its own chain map;
+  the own-checks run had failed it on a map that a rebuild of the placement had
+  written (`runs/top_route_7.rst`).
 
 Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
 checkout on this flow; the last clean rebuild is that of 438509f
@@ -136,12 +138,6 @@ views`.
 
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
-
-- The top's shift simulation (`make scan-flush-top`) fails: the chains flush with the
-  right length and polarity, but the load state and the states before each capture
-  have 253 to 294 of about 2,375 flops wrong in every chain (`runs/top_route_7.rst`).
-  It last passed on the clean rebuild of 438509f and was not run in between; the
-  cause is not yet read.
 
 - The top (`runs/top_route_7.rst`, tree stage of `runs/top_route_6.rst`, global route
   at c144114, the balance stage and later at 235979b). Sign-off is OPEN with 23 checks
