@@ -58,10 +58,14 @@ $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
 # ps on the balance buffers of runs/top_route_6.rst), GRT_HOLD_ROUNDS the
 # rounds of delay cells.
 # GRT_SLEW_FRACTION of the SS slew limit GRT_SLEW_LIMIT_PS (Liberty's, in ps)
-# marks the drivers that the stage makes stronger.
+# marks the drivers that the stage makes stronger. HOLD_SRAM_EXTRA_PS is added
+# to the hold margin at the SRAM pins (scan_hold.tcl): the banks' write-data
+# pins came out 36 ps worse at FF routed than on this estimate in
+# runs/top_route_7.rst (15 ps of margin met, -20.9 ps routed).
 top_balance_BUILD    := $(top_back_BUILD)
 top_balance_SDC      := $(top_back_SDC)
-top_balance_SETTINGS  = $(top_route_SETTINGS) GRT_SLEW_FRACTION=0.8 GRT_SLEW_LIMIT_PS=320
+top_balance_SETTINGS  = $(top_route_SETTINGS) GRT_SLEW_FRACTION=0.8 GRT_SLEW_LIMIT_PS=320 \
+                        HOLD_SRAM_EXTRA_PS=25
 
 $(eval $(call openroad_stage,top-grt-balance,top-grt,top_balance,7_2_grt_balance, \
   $(TOP_SCRIPTS)/grt_balance.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/slew_drivers.tcl \
@@ -94,11 +98,14 @@ top-cts-modes: top-cts
 # The router took 20 to 50 minutes a pass on the top at 8 threads and had 6,693
 # violations left after five passes (runs/top_route_3.rst). It runs at 12
 # threads, and the first pass stops after ROUTE_END_ITER passes, so that the
-# layout reaches sign-off with what the router has left listed as misses.
+# layout reaches sign-off with what the router has left listed as misses. On
+# runs/top_route_7.rst four passes (ROUTE_END_ITER=3 on the command line) left
+# 21,309, 8,919, 8,278 and 1,733 violations, the last pass taking 19 minutes:
+# still falling fast, so seven passes.
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
 top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
-                       ROUTE_END_ITER=8
+                       ROUTE_END_ITER=6
 top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt-balance,top_detail,8_route, \

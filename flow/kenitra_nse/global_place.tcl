@@ -19,8 +19,13 @@ foreach inst [$block getInsts] {
 }
 
 # Target density
-# Ten points above the cells' share of the row area leaves the placer room to
-# spread along the band and into the bank gaps.
+# GPL_DENSITY_MARGIN above the cells' share of the row area leaves the placer
+# room to spread along the band and into the bank gaps. At ten points (0.40)
+# the band's 10 um squares reached 20.9 pins a um2 at 41% cell area, 92 of them
+# over 15 pins a um2, and the router left 870 of its 1,756 violations in one of
+# them (runs/top_route_7.rst); at five points (0.35) the worst square had 18.7
+# pins a um2 and 51 squares were over 15, for 15 ps of placement slack at SS
+# (runs/top_route_8.rst).
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -33,7 +38,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
   }
 }
-set density [format %.2f [expr { $cell_area / $row_area + 0.10 }]]
+set density [format %.2f [expr { $cell_area / $row_area + $::env(GPL_DENSITY_MARGIN) }]]
 puts "Global placement: $macros fixed macros, cells fill [format %.1f [expr { 100 * $cell_area / $row_area }]]%\
   of the rows, target density $density"
 

@@ -12,6 +12,8 @@
 #   2. brings the groups and the lanes of each clock to the latest of them,
 #      with buffers on the clock muxes' functional inputs (B1), which the
 #      test modes do not pass,
+#   2b. brings each lane's two clock pins together in the test modes, with
+#      buffers on the earlier pin's mux test input (A1),
 #   3. gives drivers near the slew limit a stronger cell,
 #   4. gives every endpoint still under the hold margin at SS or FF in func,
 #      shift or capture delay cells at its pin (repair_test_hold).
@@ -22,6 +24,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/back.tcl
 source [file dirname [info script]]/scan_hold.tcl
 source [file dirname [info script]]/slew_drivers.tcl
+source [file dirname [info script]]/test_balance.tcl
 load_top $::env(BUILD_DIR)/7_grt.odb 1 {estimate_parasitics -global_routing}
 
 set block [ord::get_db_block]
@@ -165,7 +168,47 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   balance_edits $work
 }
-balance_note "Balance: $tap_buffers tap buffers and $group_buffers mux buffers of $::env(CTS_BALANCE_BUFFER)"
+
+# 2b. Each lane's two clock pins in the test modes
+# Both pins of a lane take the same phase gate through their muxes' test
+# inputs, on chains of balance buffers that the tree stage set on the
+# placement estimate. On the route of runs/top_route_7.rst lane 3's ring_clk
+# pin came 25.9 ps after its clk pin in capture at SS on this stage's
+# estimate and 33.6 ps after it routed (the partition's budget between its
+# two clock ports is 10 ps), since the first buffer of the ring chain drove a
+# longer wire (27.6 against 19.8 fF). One capture clock serves both test
+# modes' paths to the pins. The earlier pin's mux gets buffers on A1, in
+# whole buffers to the nearest, in a capture-mode session of its own at SS.
+set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
+set lane_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set found [test_balance::measure $capture_sdc global_routing]
+  set work {}
+  set pairs {}
+  foreach lane {0 1 2 3} clk_net [clock_mux_outputs lane_clk] ring_net [clock_mux_outputs lane_ring] {
+    set clk [dict get $found lane_clk $lane]
+    set ring [dict get $found lane_ring_clk $lane]
+    lappend pairs [format "%d: clk %.1f ring_clk %.1f" $lane $clk $ring]
+    if { $ring > $clk } {
+      set count [buffer_count [expr { $ring - $clk }]]
+      set net $clk_net
+    } else {
+      set count [buffer_count [expr { $clk - $ring }]]
+      set net $ring_net
+    }
+    if { $count > 0 } {
+      lappend work $net A1 $count
+      incr lane_buffers $count
+    }
+  }
+  balance_note "Lane pins in capture round $round (pin arrival at SS, ps): [join $pairs {, }]"
+  if { [llength $work] == 0 } {
+    break
+  }
+  balance_edits $work
+}
+balance_note "Balance: $tap_buffers tap buffers, $group_buffers mux buffers and $lane_buffers lane test-input\
+  buffers of $::env(CTS_BALANCE_BUFFER)"
 
 # 3. Drivers near the slew limit
 # The detailed route lengthens some band nets beyond their global route: in
@@ -225,7 +268,6 @@ foreach inst $locked {
 
 # 4. Hold in every mode
 top_timing_summary $reports/7_2_grt_balance_mid.rpt "global route, after the balance, before the hold cells"
-set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
 set checks {}
 foreach sdc [list $::env(SDC_FILE) $::env(SHIFT_SDC) $capture_sdc] {
   lappend checks $sdc:slow $sdc:fast
@@ -249,7 +291,8 @@ if { ![regexp {global route overflow (\d+)} $grt_summary -> overflow] } {
 set file $reports/7_2_grt_balance.rpt
 top_timing_summary $file "global route, balanced, with hold cells"
 append_line $file "global route overflow $overflow (global route stage)"
-append_line $file "balance buffers: $tap_buffers at taps, $group_buffers at the mux inputs"
+append_line $file "balance buffers: $tap_buffers at taps, $group_buffers at the mux inputs,\
+  $lane_buffers at the lane muxes' test inputs"
 append_line $file "drivers resized for slew: $slew_swaps"
 set hold_cells {}
 foreach inst [new_instances $before] {

@@ -35,6 +35,28 @@ namespace eval scan_hold {
   variable small_setup 30.0
 }
 
+# Extra margin at SRAM pins
+# With HOLD_SRAM_EXTRA_PS set, an endpoint on an SRAM pin counts as failing
+# below the margin plus that much, and its slack is reported less that much,
+# so that it gets the cells of the larger margin. On the route of
+# runs/top_route_7.rst the balance stage left no endpoint under 15 ps at FF on
+# the global route's estimate, and the banks' write-data pins then missed hold
+# by 20.9 ps in func and 26.5 ps in capture at FF once routed, since the
+# banks' clock came later there than in the estimate.
+proc scan_hold::sram_extra { } {
+  if { [info exists ::env(HOLD_SRAM_EXTRA_PS)] && $::env(HOLD_SRAM_EXTRA_PS) != "" } {
+    return $::env(HOLD_SRAM_EXTRA_PS)
+  }
+  return 0.0
+}
+
+proc scan_hold::is_sram_pin { pin } {
+  if { [$pin is_top_level_port] } {
+    return 0
+  }
+  return [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
 # Endpoints under the margin at one corner in one mode, from a session of its own
 proc scan_hold_timing { database corner sdc margin_ps parasitics } {
   set ::clock_tree_built 1
@@ -50,17 +72,25 @@ proc scan_hold_timing { database corner sdc margin_ps parasitics } {
     estimate_parasitics -$parasitics
   }
   read_sdc $sdc
+  set extra [scan_hold::sram_extra]
   set count 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max [expr { $margin_ps * 1e-12 }]] {
+                      -slack_max [expr { ($margin_ps + $extra) * 1e-12 }]] {
     set pin [$path_end pin]
     if { [$pin is_top_level_port] } {
       set lib_pin port
     } else {
       set lib_pin [get_property $pin lib_pin_name]
     }
-    puts [format "scan_hold %s %s %s %.1f" $corner [get_full_name $pin] $lib_pin \
-      [expr { [$path_end slack] * 1e12 }]]
+    set slack [expr { [$path_end slack] * 1e12 }]
+    if { $extra > 0 } {
+      if { [scan_hold::is_sram_pin $pin] } {
+        set slack [expr { $slack - $extra }]
+      } elseif { $slack >= $margin_ps } {
+        continue
+      }
+    }
+    puts [format "scan_hold %s %s %s %.1f" $corner [get_full_name $pin] $lib_pin $slack]
     incr count
   }
   puts "scan_hold_done $corner $count"

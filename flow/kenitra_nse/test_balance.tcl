@@ -19,15 +19,16 @@ namespace eval test_balance {
   variable directory [file dirname [info script]]
 }
 
-# Capture latencies at SS, printed for the parent session
-proc test_balance_timing { database sdc } {
+# Capture latencies at SS, printed for the parent session. PARASITICS is the
+# estimate: placement, or global_routing on a routed database.
+proc test_balance_timing { database sdc {parasitics placement} } {
   set ::clock_tree_built 1
   read_one_corner slow
   read_db $database
   set_layers
   read_sdc $sdc
   set_top_rc
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   sta::worst_slack_cmd max
   set latencies [register_latencies]
   set count 0
@@ -58,7 +59,7 @@ proc test_balance_timing { database sdc } {
   puts "test_balance_done $count"
 }
 
-proc test_balance::measure { sdc } {
+proc test_balance::measure { sdc {parasitics placement} } {
   variable directory
   set file [file join $::env(BUILD_DIR) test_balance.odb]
   set script [file join $::env(BUILD_DIR) test_balance.tcl]
@@ -67,7 +68,7 @@ proc test_balance::measure { sdc } {
   puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
   puts $stream "source $directory/back.tcl"
   puts $stream "source $directory/test_balance.tcl"
-  puts $stream [list test_balance_timing $file $sdc]
+  puts $stream [list test_balance_timing $file $sdc $parasitics]
   close $stream
   set log [file join $::env(BUILD_DIR) logs test_balance.log]
   if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>@1 }] } {
