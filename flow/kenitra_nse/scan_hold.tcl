@@ -74,8 +74,14 @@ proc scan_hold_timing { database corner sdc margin_ps parasitics } {
   read_sdc $sdc
   set extra [scan_hold::sram_extra]
   set count 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max [expr { ($margin_ps + $extra) * 1e-12 }]] {
+  # -slack_max is in the Liberty's time unit, ps here, while a path end's
+  # slack reads in seconds. Until this was read, the limit was given in
+  # seconds, so that only endpoints at or under 0 ps came back and no margin
+  # was kept: on the balance stage's database of runs/top_route_7.rst, after
+  # its last round had found no endpoint, 155, 239 and 393 endpoints stood
+  # under 15 ps at FF in func, shift and capture.
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+                      -slack_max [expr { $margin_ps + $extra }]] {
     set pin [$path_end pin]
     if { [$pin is_top_level_port] } {
       set lib_pin port
