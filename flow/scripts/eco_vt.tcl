@@ -169,8 +169,11 @@ for { set pass 1 } { $pass <= $::env(ECO_PASSES) } { incr pass } {
   set taken_back 0
   for { set round 0 } { $round < 5 && $hold < $floor } { incr round } {
     set back {}
+    # -slack_max is in the Liberty's unit (ps); it was given in seconds before
+    # 49ae315's read of the same fault in scan_hold.tcl. No ECO of either level
+    # has entered this loop so far (their reports take nothing back).
     foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max [expr { $floor * 1e-12 }]] {
+                        -endpoint_path_count 1 -slack_max $floor] {
       foreach pin [[$path_end path] pins] {
         set inst [$pin instance]
         if { $inst == "NULL" } {
