@@ -320,7 +320,16 @@ proc scan_hold::insert_cell { sta_pin master_name name net_name } {
   }
   set input [$iterm getNet]
   set master [[ord::get_db] findMaster $master_name]
-  lassign [box_center [[$iterm getInst] getBBox]] x y
+  # A cell goes beside its pin. At a lane or an SRAM that is the pin's own
+  # shape: at the macro's centre, as it went before, the legalizer put it at the
+  # nearest free site, 36 um from both the port and lane 0's nbr_data[36] pin
+  # in runs/top_route_8.rst, where the cell then drove the long wire (205 ps at
+  # SS, the worst setup path).
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    lassign [box_center [$iterm getBBox]] x y
+  } else {
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+  }
   set cell [odb::dbInst_create $block $master $name]
   $cell setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $cell setPlacementStatus PLACED
