@@ -241,7 +241,8 @@ Static IR, VDD func / shift     1.655% / 1.428%                1.66% / 1.43%
 Static IR, VSS func / shift     1.722% / 1.298%               1.72% / 1.30%
 ==============================  =============================  =============================
 
-The remaining hold misses, read on sign-off's reports:
+The remaining hold misses, read on sign-off's reports (the hold repair's margin was
+in fact 0 ps in this run, see the correction at the end):
 
 * Func and capture at FF, bank write data: ``g_fill_slice[1].write_data[18]`` is
   clocked at 312 ps and bank 6 at 420 ps in func at FF, where the bank buffer's own
@@ -388,3 +389,12 @@ its result.
 The trial shows that a routed hold repair here costs a detailed route of the whole
 die (about 40 minutes) and does not yet leave a layout that times sanely.
 
+Correction (read in the next session)
+-------------------------------------
+
+The hold figures "under 15 ps" of this record are the repair script's own words. Its
+timing children gave ``find_timing_paths -slack_max`` the margin in seconds where
+the command takes ps, so they found only endpoints at or under 0 ps, and the repair
+kept no margin: on this run's balance-stage database 155, 239 and 393 endpoints stood
+under 15 ps at FF in func, shift and capture, and bank 6's ``wd_in[50]`` at +6.3 ps.
+The fault and its fix (49ae315) are in :doc:`top_route_8`.

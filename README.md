@@ -11,32 +11,30 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is: its whole sign-off run gives
 SIGNOFF PASS (`runs/lane_budget_signoff.rst`, partition built at 1bc791c). The top was
-taken again from its tree through global route with a new stage that balances the
-clock trees and repairs hold and slew on the global route's own estimate, and routed
-in four capped passes (`runs/top_route_7.rst`). Its sign-off gives SIGNOFF OPEN: 23
-checks pass and every miss is on the pending list. Against the run before
-(`runs/top_route_6.rst`):
+taken again from its floorplan at 49ae315 with a lower placement density, the test-mode
+hold repair keeping its 15 ps margin (it had kept none: the limit went to the timer in
+the wrong unit), and seven passes of the detailed route (`runs/top_route_8.rst`). Its
+sign-off gives SIGNOFF OPEN: 23 checks pass and every miss is on the pending list.
+Against the run before (`runs/top_route_7.rst`):
 
-- setup at SS is -50.7 ps on 9 endpoints (-83.7 ps on 116), and every other mode and
-  corner meets;
-- hold meets in func and shift at SS and TT, and misses by 19 to 27 ps at FF and in
-  capture, mostly on the bank write-data pins, whose routed clock came later than the
-  global route's estimate (-77.9 ps before);
-- slew at SS is down to 17 pins (128), LVS shorts to 77 (116) and DRC markers to 239
-  (286);
-- routing still fails: 1,756 router violations, half of them in one 10 um square of
-  lane 2's return box at 20.9 pins a square micron;
-- the project's own lane clock-port check fails in shift and capture (33.6 ps, budget
-  10 ps; 4.8 ps before), and flat timing fails on hold across the lane boundary. The
-  top's shift simulation passes all 157 checks on this layout with its own chain map;
-  the own-checks run had failed it on a map that a rebuild of the placement had
-  written (`runs/top_route_7.rst`).
+- setup at SS is -27.7 ps on 19 endpoints (-50.7 ps on 9), on an input port into a
+  lane pin through a hold delay cell that stands 36 um from its pin; every other mode
+  and corner meets;
+- hold misses by 3.7 ps in func at FF (-20.9 ps), 7.8 ps in shift at FF (-19.2 ps),
+  and in capture by 14 to 34 ps on the descriptor skid registers of slice 3;
+- slew pins 9 at SS (17), clock-pin slew at TT 60.2 ps on 3 pins (118 ps on 32), and
+  the clk port registers now meet their 50 ps;
+- routing still fails: 958 router violations after seven passes (1,756 after four),
+  still falling a third a pass, 583 of them around one square of lane 2's return
+  box; LVS shorts 70 (77), DRC markers 97 (239);
+- static IR on VDD in func rose to 1.93% (1.66%), under the 2.0% limit;
+- the top's shift simulation passes all 157 checks on this layout.
 
 Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
 checkout on this flow; the last clean rebuild is that of 438509f
 (`runs/clean_signoff.rst`).
 
-![top, routed in runs/top_route_7.rst](runs/pictures/top_route_7.png)
+![top, routed in runs/top_route_8.rst](runs/pictures/top_route_8.png)
 
 ## Targets
 
@@ -54,16 +52,16 @@ checkout on this flow; the last clean rebuild is that of 438509f
 | Partition hold, routed, shift and capture | 0 | +6.6 ps at FF, +21.0 ps at TT (10 ps clock-port budget) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | same; shift workload run with `-D workload=shift` |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, every mode and corner | 0 | -50.7 ps at SS in func (9 endpoints); every other mode and corner meets | `runs/top_route_7.rst`, flow of c144114 (global route) and 235979b (balance stage on), tree stage of `runs/top_route_6.rst` |
-| Top setup slack, global route, SS | 0 | -27.8 ps after the balance stage (-67.8 ps before it, on the same estimate) | same |
-| Top hold, routed | 0 | func +17.1 ps at SS, +8.6 ps at TT, -20.9 ps at FF; shift met at SS and TT, -19.2 ps at FF; capture -24.5 ps at SS, -11.3 ps at TT, -26.5 ps at FF (bank write-data pins and descriptor skid registers) | same |
-| Top hold buffers | under 10% of cell area | 2.72% (1,210 buffers, flow's final report) | same |
-| Top global route overflow | 0 | 125 after repair | same |
-| Top detailed route | no violation | 1,756 router violations after 4 passes (capped for time) | same |
-| Top static IR, func and shift workloads | at most 2.0% | 1.66% and 1.43% on VDD, 1.72% and 1.30% on VSS | same (shift with `-D workload=shift --only power,ir`) |
+| Top setup slack, routed, every mode and corner | 0 | -27.7 ps at SS in func (19 endpoints); every other mode and corner meets | `runs/top_route_8.rst`, flow of 49ae315 |
+| Top setup slack, global route, SS | 0 | -72.5 ps after the balance stage (-94.2 ps before it, on the same estimate) | same |
+| Top hold, routed | 0 | func +16.7 ps at SS, +5.1 ps at TT, -3.7 ps at FF; shift +10.2 ps at SS, +2.4 ps at TT, -7.8 ps at FF; capture -14.1 ps at SS, -25.3 ps at TT, -33.5 ps at FF (descriptor skid registers) | same |
+| Top hold buffers | under 10% of cell area | 3.95% (1,821 buffers, flow's final report) | same |
+| Top global route overflow | 0 | 98 after repair | same |
+| Top detailed route | no violation | 958 router violations after 7 passes | same |
+| Top static IR, func and shift workloads | at most 2.0% | 1.93% and 1.43% on VDD, 1.83% on VSS in func | same (shift with `-D workload=shift --only power,ir`) |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 33.6 ps at SS (lane 3's ring_clk pin late in shift and capture; func passes); 4.8 ps in `runs/top_route_6.rst` | `runs/top_route_7.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_7.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_8.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -139,39 +137,30 @@ views`.
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top (`runs/top_route_7.rst`, tree stage of `runs/top_route_6.rst`, global route
-  at c144114, the balance stage and later at 235979b). Sign-off is OPEN with 23 checks
-  passing. The flow now takes the SDC's port references on parasitics, as sign-off
-  does; before, every port path of the flow was timed against a register some 85 ps
-  off the mean.
-- Group skew inside a group: the balance stage brings each group's taps and the groups'
-  means together on the global route's estimate (groups within 21 ps at SS), but the
-  worst setup path still carries 78 ps of skew between group 3's latest tap, whose
-  own tree spreads over 64 ps, and a tap of group 0. Next: balance the taps on the
-  routed estimate, or split that tap's tree.
-- Bank clocks and hold after the route: the balance stage left no endpoint under its
-  15 ps hold margin on the global route's estimate, but the routed bank clocks came
-  later (bank 6 at 420 ps against 312 ps for the fill slice at FF), and the bank
-  write-data pins miss hold by up to 26.5 ps at FF. Next: the banks' clock buffers one
-  tree level higher, within the write data's setup, and a hold repair on the routed
-  database.
-- Routing: 870 of the 1,756 router violations lie in one 10 um square of lane 2's
-  return box (x = 160 to 170 um, y = 130 to 140 um), at 20.9 pins a square micron,
-  where the placement's repair buffers and a part of group 1's tree joined the
-  return-mux logic after the boxes were spread. Of the 1,543 nets across x = 170 um
-  in `runs/top_route_6.rst`, 522 are bank bits and 485 the allocator's request and
-  grant logic; the bank output lines moved that demand without lowering it
-  (`runs/top_bank_lines.rst`). Next: spread that square at placement, then the route
-  to convergence.
-- Lane clock ports in shift and capture: lane 3's `ring_clk` pin 33.6 ps after its
-  `clk` pin at SS (`make clock-skew` fails; budget 10 ps). The test-mode balance of
-  the tree stage rests on the placement estimate, and the two test paths parted on
-  this route. Next: balance the lane pins in the test modes in the balance stage.
-- Test modes: shift hold at FF (-19.2 ps, the ring node's shift register into a top
-  register's scan input), capture hold at SS and TT on the descriptor skid registers
-  and the fill pointer, and the ring output port's hold in shift at FF (-11.6 ps).
-- Slew at SS: 17 pins (128 before the balance stage's stronger drivers); four of the
-  worst are HB4xp67 hold cells on long wires, which have no stronger cell.
+- The top (`runs/top_route_8.rst`, flow of 49ae315). Sign-off is OPEN with 23 checks
+  passing.
+- Routing: 958 router violations after seven passes, still falling by a third a pass;
+  583 of them lie around one 10 um square of lane 2's return box (x = 160 to 170 um,
+  y = 130 to 150 um; 309 cells at 40% and 18.8 pins a square micron), where
+  return-mux gates, bank read-data buffers and part of group 1's tree meet. The lower
+  placement density of this run eased the band (95 to 89% of its horizontal tracks)
+  but crowded the bank row (67 to 94%). Next: that square spread or its traffic moved,
+  then the route to convergence.
+- Delay cells at macro pins: hold cells at lane and SRAM pins stand far from their
+  pins (the balance stage's 172 of 236 over 10 um, and one of the global-route
+  stage's 36 um from lane 0's nbr_data[36], where it sets the worst setup path at
+  205 ps). ae908ac puts the balance stage's cells beside the pin; the global-route
+  stage's `insert_buffer` and the lanes' south-edge pins, which have no row beside
+  them, are still open.
+- Capture hold on the descriptor skid registers (-33.5 ps at FF, 108 endpoints), which
+  the repair skips for want of functional setup slack; shift hold at FF (-7.8 ps) and
+  the ring output port's hold in shift at FF (-5.4 ps).
+- Lane clock ports in shift and capture: the balance stage now brings each lane's two
+  pins together in capture on the global route's estimate (within 2.7 ps there in
+  this run; 33.6 ps routed in `runs/top_route_7.rst`); the routed figure of this run
+  is in its record.
+- Slew at SS: 9 pins (worst 522 ps); clock-pin slew at TT 60.2 ps on 3 pins.
+- Static IR on VDD in func at 1.93% against the 2.0% limit.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
