@@ -221,3 +221,33 @@ What the run showed
   the ECO's swaps recovered 61 ps.
 * VDD drop in func rose from 1.66 to 1.93% (limit 2.0%), with the cells spread
   further over the band. It was not read further.
+
+Own checks
+~~~~~~~~~~
+
+Run in the worktree after sign-off with ``make clock-skew flat-timing layout-figures
+lane-port-buffers CHECKS_THREADS=6 nse_lane_VIEWS_TARGET=lane-final-views`` (the
+four-state run and the partition's shift simulation and floorplan check were not run
+again, since the partition did not change; the top's shift simulation ran as above):
+
+=============================  ======  ====================================================
+Check                          Result  Figures
+=============================  ======  ====================================================
+Lane clock ports               PASS    8.7 ps at SS, 5.8 at TT, 5.2 at FF in shift and
+(``clock-skew``)                       capture (budget 10 ps; 33.6 ps in
+                                       :doc:`top_route_7`); func passes
+Flat timing (``flat-timing``)  FAIL    setup -98.5 ps in func at SS; hold +1.5, -20.7,
+                                       -34.6 ps in func at SS, TT, FF, -48.6 to -49.2 ps
+                                       in shift and -52.3 to -59.5 ps in capture
+Layout figures                 PASS    SLVT 8.9%, hold buffers 1.94% of the block's cell
+                                       area, widest channel 6.05 um, outline 1.545:1
+Lane port buffers              PASS    1,240 ports wired only to lane pins, none
+                                       unbuffered
+=============================  ======  ====================================================
+
+The flat setup miss is ``nbr0_data[9]`` into lane 0's decode skid register
+``u_decode.u_skid.out_data[9]``: the same kind of path as sign-off's worst, an input
+port into a south-edge lane pin, timed here through to the lane's register. The flat
+hold misses in func cross the lane boundary (``u_lane2/window_base[30]`` into
+``u_desc_slice2.u_skid.spare_data[20]``'s scan input), as in :doc:`top_route_7`; they
+were not read further.

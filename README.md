@@ -28,7 +28,11 @@ Against the run before (`runs/top_route_7.rst`):
   still falling a third a pass, 583 of them around one square of lane 2's return
   box; LVS shorts 70 (77), DRC markers 97 (239);
 - static IR on VDD in func rose to 1.93% (1.66%), under the 2.0% limit;
-- the top's shift simulation passes all 157 checks on this layout.
+- the project's lane clock-port check passes in every mode (8.7 ps at SS in shift and
+  capture, budget 10 ps; 33.6 ps before), and the top's shift simulation passes all
+  157 checks on this layout; flat timing fails (setup -98.5 ps at SS on an input port
+  into a lane's register, hold -34.6 ps at FF in func and down to -59.5 ps in capture
+  across the lane boundary).
 
 Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
 checkout on this flow; the last clean rebuild is that of 438509f
@@ -59,7 +63,7 @@ checkout on this flow; the last clean rebuild is that of 438509f
 | Top global route overflow | 0 | 98 after repair | same |
 | Top detailed route | no violation | 958 router violations after 7 passes | same |
 | Top static IR, func and shift workloads | at most 2.0% | 1.93% and 1.43% on VDD, 1.83% on VSS in func | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 33.6 ps at SS (lane 3's ring_clk pin late in shift and capture; func passes); 4.8 ps in `runs/top_route_6.rst` | `runs/top_route_7.rst`, `make clock-skew` |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 8.7 ps at SS, 5.8 ps at TT, 5.2 ps at FF (33.6 ps at SS in `runs/top_route_7.rst`) | `runs/top_route_8.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_8.rst` |
 
@@ -155,10 +159,6 @@ Open, in the order the next work takes them (each with its figure in
 - Capture hold on the descriptor skid registers (-33.5 ps at FF, 108 endpoints), which
   the repair skips for want of functional setup slack; shift hold at FF (-7.8 ps) and
   the ring output port's hold in shift at FF (-5.4 ps).
-- Lane clock ports in shift and capture: the balance stage now brings each lane's two
-  pins together in capture on the global route's estimate (within 2.7 ps there in
-  this run; 33.6 ps routed in `runs/top_route_7.rst`); the routed figure of this run
-  is in its record.
 - Slew at SS: 9 pins (worst 522 ps); clock-pin slew at TT 60.2 ps on 3 pins.
 - Static IR on VDD in func at 1.93% against the 2.0% limit.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
