@@ -34,6 +34,25 @@ source [file dirname [info script]]/placement_plan.tcl
 source [file dirname [info script]]/cut_demand.tcl
 report_cut_demand [ord::get_db_block] $reports/7_grt_cuts.rpt
 
+# Tap roots on the default rule
+# The tree builder gives the root net under each group trunk tap double
+# spacing. Those roots run in the band and the bank gaps, where the router
+# met overflow: on runs/top_route_8.rst it dropped the rule of five of the 23
+# roots (GRT-0273), each after nine more rounds (about 45 of the stage's 84
+# minutes went on them), while the database kept the rule, so that detailed
+# routing laid them double spaced in lane 2's box (clknet_0_clknet_tap_1_2),
+# where 583 of its 958 violations stood. Their rule is taken off here, so
+# that both routers see the same nets. The trunk nets above the taps and the
+# group mux outputs keep theirs.
+set released {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [regexp {^clknet_0_clknet_tap_} [$net getName]] && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    lappend released [$net getName]
+  }
+}
+puts "Global route: default rule on [llength $released] tap root nets"
+
 pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose

@@ -53,7 +53,7 @@ kenitra_nse_SYNTH_SETTINGS ?= ABC_AREA=0
 # squares at 72% cell area, where detailed routing stalled; 10 um wider they
 # peak at 56% (runs/top_route_3.rst).
 kenitra_nse_SETTINGS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BAND_MINIMUM=24 \
-                              RETURN_BOX_SIDE=10 RETURN_BOX_HEIGHT=30 GPL_DENSITY_MARGIN=0.05
+                              RETURN_BOX_SIDE=10 RETURN_BOX_HEIGHT=30 GPL_DENSITY_MARGIN=0.10
 
 # Synthesis reads only the lane's pins, so new views of the same ports do not
 # rerun it. CI builds the top on the early views; make signoff sets
