@@ -101,6 +101,53 @@ add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen
 
+# Clipped via arrays off
+# Each core-grid M7 strap that a lane cuts leaves a stub from the bottom M6
+# strap to just below the lane (y = 1.449 to 2.100 um), and the first M8 strap
+# starts at 2.080 um. pdngen joins the two by via arrays only 8 and 20 nm
+# tall, whose 32 nm cuts stand outside M7 and M8 (V7.AUX.1 at sign-off on
+# runs/top_route_7.rst and runs/top_route_8.rst). A via whose cuts do not lie
+# inside both its metal shapes is taken out; the stubs keep their M6 vias.
+proc via_cuts_outside { via } {
+  set cuts {}
+  set metals {}
+  foreach box [$via getBoxes] {
+    if { [[$box getTechLayer] getType] == "CUT" } {
+      lappend cuts $box
+    } else {
+      lappend metals $box
+    }
+  }
+  foreach cut $cuts {
+    foreach metal $metals {
+      if { [$cut xMin] < [$metal xMin] || [$cut xMax] > [$metal xMax] ||
+           [$cut yMin] < [$metal yMin] || [$cut yMax] > [$metal yMax] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set clipped_vias {}
+foreach via [$block getVias] {
+  if { [via_cuts_outside $via] } {
+    lappend clipped_vias [$via getName]
+  }
+}
+set clipped 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] && [$box getBlockVia] != "NULL" &&
+           [lsearch -exact $clipped_vias [[$box getBlockVia] getName]] >= 0 } {
+        odb::dbSBox_destroy $box
+        incr clipped
+      }
+    }
+  }
+}
+puts "Power grid: $clipped clipped via arrays removed ([join $clipped_vias {, }])"
+
 # The bank row must hold no M6 power beyond the landings of the via stacks
 set bank_row_m6 0
 set landings 0
