@@ -33,6 +33,40 @@ namespace eval scan_hold {
   # the setup that it costs at SS (ps)
   variable small_cell BUFx2_ASAP7_75t_R
   variable small_setup 30.0
+  # A macro pin further than this from every row (um) takes cells only for
+  # a hold miss, not for the margin
+  variable far_um 10.0
+  variable row_boxes {}
+}
+
+# Distance in um from a pin on a macro to the nearest placement row, 0 for a
+# standard cell's pin. The lanes' south-edge pins have no row beside them: a
+# cell there went to the nearest free site, 36 um from both the port and lane
+# 0's nbr_data[36] pin, and drove the long wire back (205 ps at SS, the worst
+# setup path of runs/top_route_8.rst), for a pin at +12.8 ps of hold that
+# only the 15 ps margin had asked for.
+proc scan_hold::row_distance { sta_pin } {
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+    return 0.0
+  }
+  set block [ord::get_db_block]
+  if { $scan_hold::row_boxes == {} } {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lappend scan_hold::row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [box_center [$iterm getBBox]] x y
+  set best ""
+  foreach box $scan_hold::row_boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr { max(0, max($x0 - $x, $x - $x1)) + max(0, max($y0 - $y, $y - $y1)) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+    }
+  }
+  return [expr { $best / double([$block getDbUnitsPerMicron]) }]
 }
 
 # Extra margin at SRAM pins
@@ -224,6 +258,13 @@ proc repair_test_hold { checks margin_ps rounds report {parasitics placement} {p
       }
       if { $sta_pin == "NULL" } {
         error "no pin $pin"
+      }
+      if { $slack >= 0.0 } {
+        set far [scan_hold::row_distance $sta_pin]
+        if { $far > $scan_hold::far_um } {
+          puts $stream [format "  skipped: %s %.1f ps in %s, %.1f um from the nearest row" $pin $slack $check $far]
+          continue
+        }
       }
       set count [expr { max(1, int(ceil(($margin_ps - $slack) / [scan_hold::cell_hold $corner]))) }]
       set count [expr { min($count, 4) }]
