@@ -32,6 +32,17 @@ set_timing_derate -late 1.05
 # The banks have only a typical Liberty view, so they take 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The lanes' timing views (write_timing_model) give each clock-to-output arc one
+# delay, about 3% under the lane's own latest arrival at that output, while its
+# earliest arrival lies 7 to 9% under that arc less the early derate (every
+# output of the routed lane of 1bc791c, func, at SS, TT and FF: up to 40 ps at SS
+# and 21 ps at FF). Hold of paths launched in a lane therefore takes the lanes'
+# arcs at 0.86, as flat timing would. A flat session links the lanes to their
+# netlist and has no such cell, and an empty list would derate every cell.
+set lane_views [get_lib_cells -quiet */nse_lane]
+if { [llength $lane_views] > 0 } {
+  set_timing_derate -early -cell_delay 0.86 $lane_views
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
