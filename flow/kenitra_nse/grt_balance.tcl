@@ -12,6 +12,8 @@
 #   2. brings the groups and the lanes of each clock to the latest of them,
 #      with buffers on the clock muxes' functional inputs (B1), which the
 #      test modes do not pass,
+#   2a. brings the groups and the lanes to the latest of them in capture,
+#      with buffers on the muxes' test inputs (A1),
 #   2b. brings each lane's two clock pins together in the test modes, with
 #      buffers on the earlier pin's mux test input (A1),
 #   3. gives drivers near the slew limit a stronger cell,
@@ -169,6 +171,60 @@ for { set round 0 } { $round < 4 } { incr round } {
   balance_edits $work
 }
 
+# 2a. Groups and lanes in the test modes
+# The tree stage balances the capture clock on the placement estimate, and
+# steps 1 and 2 then move the functional clock alone. On the route of
+# runs/top_route_9.rst, before this step, the four group clk trees' mean
+# register latency in capture at SS was 807, 752, 772 and 816 ps on this
+# stage's estimate and the lanes' registers about 711 ps, while in func the
+# groups stood within 17 ps of each other and of the lanes (645 to 668 ps):
+# the trunks' global route had made the groups later in both modes, and only
+# the functional clock was brought level again. Capture and shift hold
+# between groups and lanes then missed where func hold met. Every tree and
+# lane (its two pins' mean, with the lane's insertion) whose capture latency
+# at SS is short of the first round's latest gets buffers on its muxes' test
+# inputs (A1), as in the tree stage, in a capture-mode session of its own.
+set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
+set test_target ""
+set test_buffers 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set found [test_balance::measure $capture_sdc global_routing]
+  set trees {}
+  foreach kind {group_clk group_ring} {
+    foreach net [clock_mux_outputs $kind] index {0 1 2 3} {
+      lappend trees [list $kind$index [list $net] [dict get $found $kind $index]]
+    }
+  }
+  foreach lane {0 1 2 3} clk_net [clock_mux_outputs lane_clk] ring_net [clock_mux_outputs lane_ring] {
+    set clk [expr { [dict get $found lane_clk $lane] + [dict get $insertion clk] }]
+    set ring [expr { [dict get $found lane_ring_clk $lane] + [dict get $insertion ring_clk] }]
+    lappend trees [list lane$lane [list $clk_net $ring_net] [expr { ($clk + $ring) / 2.0 }]]
+  }
+  if { $test_target == "" } {
+    set test_target [tcl::mathfunc::max {*}[lmap tree $trees { lindex $tree 2 }]]
+  }
+  balance_note "Test-mode balance round $round, target [format %.1f $test_target]:\
+    [join [lmap tree $trees { format "%s %.1f" [lindex $tree 0] [lindex $tree 2] }] {, }] ps in capture at SS"
+  set work {}
+  foreach tree $trees {
+    lassign $tree name nets latency
+    set count [buffer_count [expr { $test_target - $latency }]]
+    if { $count > 0 } {
+      foreach net $nets {
+        lappend work $net A1 $count
+        incr test_buffers $count
+      }
+    }
+  }
+  if { [llength $work] == 0 } {
+    break
+  }
+  if { $round == 5 } {
+    error "test-mode balance did not settle in 6 rounds, see $reports/7_2_grt_balance.log"
+  }
+  balance_edits $work
+}
+
 # 2b. Each lane's two clock pins in the test modes
 # Both pins of a lane take the same phase gate through their muxes' test
 # inputs, on chains of balance buffers that the tree stage set on the
@@ -207,8 +263,8 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   balance_edits $work
 }
-balance_note "Balance: $tap_buffers tap buffers, $group_buffers mux buffers and $lane_buffers lane test-input\
-  buffers of $::env(CTS_BALANCE_BUFFER)"
+balance_note "Balance: $tap_buffers tap buffers, $group_buffers mux buffers, $test_buffers test-input\
+  buffers for the test modes and $lane_buffers lane test-input buffers of $::env(CTS_BALANCE_BUFFER)"
 
 # 3. Drivers near the slew limit
 # The detailed route lengthens some band nets beyond their global route: in
@@ -292,7 +348,7 @@ set file $reports/7_2_grt_balance.rpt
 top_timing_summary $file "global route, balanced, with hold cells"
 append_line $file "global route overflow $overflow (global route stage)"
 append_line $file "balance buffers: $tap_buffers at taps, $group_buffers at the mux inputs,\
-  $lane_buffers at the lane muxes' test inputs"
+  $test_buffers at the test inputs for the test modes, $lane_buffers at the lane muxes' test inputs"
 append_line $file "drivers resized for slew: $slew_swaps"
 set hold_cells {}
 foreach inst [new_instances $before] {
