@@ -361,6 +361,19 @@ delays and the fast view hides hold misses. The top's view of a corner takes the
 partition's view of the same corner for the four lanes. The clock pins carry each
 level's own clock insertion (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
+Each clock-to-output arc of a view carries one delay for both early and late
+analysis. On the routed partition of 1bc791c (func, every output, one sta session a
+corner with its own SDC and SPEF) that delay lies about 3% under the output's latest
+arrival, and the earliest arrival lies 7 to 9% under the arc less the 5% early derate:
+up to 21 ps at FF, 28 ps at TT and 40 ps at SS. A parent that times hold at these
+outputs with the views and the plain early derate is that much optimistic. The top's
+SDCs therefore derate the lanes' arcs early by 0.86 (48e5075); a tile that takes the
+views should do the same or time those paths flat. On the routed top of
+``runs/top_route_8.rst`` the derate took func hold at FF from -3.7 to -13.6 ps (2 to
+63 endpoints, lane request offsets into the windows' entry words) and shift output
+hold at FF from -5.4 to -8.2 ps (2 to 116 endpoints, lane tuple outputs straight to
+the ports); its figures are in ``runs/top_route_9.rst``.
+
 Both levels' Liberty views rest on func mode. At the top ``test_mode`` is 0 and the
 registered scan enable holds every scan mux and gate test enable off, so the top's
 views have no scan or ``test_clk`` paths, and shift and capture are timed from the

@@ -1,0 +1,100 @@
+Top with the tap roots on the default rule and the test clocks balanced after global route
+===========================================================================================
+
+This run took the top again from its floorplan to GDS in a worktree with ``make
+top-final nse_lane_VIEWS_TARGET=lane-final-views NUM_CORES=12`` and the committed
+settings. Its stages ran at af6405f. The run began at dafa605, was stopped in global
+placement and started again at 25a9700 for the power grid change, and the global
+route stage then ran at 3ee37bd. After the balance stage the detailed route was
+stopped in its first pass, step 2a below was tried on the balance stage's own input
+in a scratch folder, and the stage and everything after it ran again at af6405f. The
+stages before the balance have the same inputs at af6405f, and ``make`` found them up
+to date. The partition is that of :doc:`lane_budget_signoff`.
+
+Changes
+-------
+
+* dafa605: the placement target density is ten points over the cells' share again
+  (0.40). The five-point trial of :doc:`top_route_8` crowded the bank row and routed
+  worse pass for pass. The global route stage takes the non-default rule off the 32
+  tap root nets (``clknet_0_clknet_tap_*``) before it routes. In :doc:`top_route_8`
+  the router dropped the rule of five of them after nine more rounds each
+  (GRT-0273), while the database kept it, so that the detailed route laid them double
+  spaced through the crowded band.
+* 25a9700: the power grid loses the via arrays whose cuts stand outside their M7 or M8
+  shape. These are 50 arrays, 8 and 20 nm tall, where each core-grid M7 stub below a
+  lane meets the first M8 strap, and they were the cause of V7.AUX.1 at sign-off.
+* 3ee37bd: a lane or SRAM pin more than 10 um from every row takes delay cells only
+  for a hold miss, not for the margin. In :doc:`top_route_8` lane 0's south-edge
+  ``nbr_data`` pins at +11.5 to +13.9 ps took a cell each in the channel 35 to 40 um
+  away, and one of them set the worst setup path.
+* af6405f: the balance stage gets a step 2a, described below.
+
+Stage by stage
+--------------
+
+=========================  ======================  ======================
+Figure                     :doc:`top_route_8`      This run
+=========================  ======================  ======================
+Placement slack (ideal)    +25.8 ps                +41.1 ps
+Tree stage, SS setup       -11.9 ps                +2.8 ps
+Tree stage, hold buffers   1,187                   1,026
+Global route, before       -273.2 ps, overflow     -170.4 ps, overflow 33
+repair                     199
+Global route, after        -94.2 ps, overflow 98   -80.5 ps, overflow 44
+repair
+Global route, time         84 min (8 rule drops)   33 min (none)
+Horizontal use, band /     89% / 94%               95% / 67%
+bank row (worst cut)
+Balance stage, SS setup    -72.5 ps                -75.3 ps
+Balance stage, FF hold     +2.7 ps                 +10.1 ps
+Balance hold cells         618, 183 endpoints      496, 105 endpoints
+                           left under 15 ps        left under 15 ps, none
+                                                   under 0 ps
+=========================  ======================  ======================
+
+With the tap roots on the default rule the global router made no rule drop, and its
+two passes took 8.4 and 5.5 minutes (29.5 and 30.4 before). Its first pass left 33
+overflow against 199 at the lower density and 103 in :doc:`top_route_7`.
+
+Test-mode balance after global route
+------------------------------------
+
+The tree stage balances the capture clock on the placement estimate, and the balance
+stage then moved the functional clock alone. On this run's balance database, timed
+in capture and in func at SS on the global route's estimate (one session a mode, the
+scripts' own ``test_balance_timing``), the group trees had moved apart in capture
+only:
+
+================  ===================  ===================
+Tree              Func, mean (ps)      Capture, mean (ps)
+================  ===================  ===================
+group clk 0       654.6                807.4
+group clk 1       645.0                751.9
+group clk 2       661.6                772.1
+group clk 3       651.1                815.9
+lanes, clk        640 to 668           about 711
+================  ===================  ===================
+
+The trunks' global route had made the groups later in both modes, and step 2 had
+brought the lanes and groups level again through the muxes' functional inputs, which
+the test modes do not pass. A path between two groups thus had up to 64 ps more skew
+in capture than in func, and a path between a lane and a group up to 100 ps. Capture
+hold then missed where func hold met, on registers whose func setup left no room for a
+delay cell. One such path, ``u_xbar.g_port_arbiter[5].u_arbiter.above[7]`` into
+``u_xbar.stage_word[60]``, had the capture register 88 ps after the launch in func
+and 122 ps after it in capture at FF, for -28.0 ps of capture hold.
+
+Step 2a brings every group tree and every lane (its two pins' mean, with the lane's
+insertion) to the latest of them in capture at SS, with buffers on the muxes' test
+inputs, in rounds like the tree stage's. It took 39 buffers, and the trees came to
+804 to 833 ps. The hold repair that follows then left 105 endpoints under its 15 ps
+margin and none under 0 ps, against 675 and 67 (worst -28.0 ps) without the step, and
+took 496 delay cells instead of 803. Setup on the estimate did not change (-75.3 ps).
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route was running when this part of the record was written. Its first
+pass left 24,309 violations in 18.3 minutes (28,116 in 23.9 minutes in
+:doc:`top_route_8`).

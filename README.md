@@ -163,7 +163,14 @@ Open, in the order the next work takes them (each with its figure in
 - Static IR on VDD in func at 1.93% against the 2.0% limit.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
-- Mutant 109 (a repeated copy in `nse_ring_snap`) survives. It changes no port.
+- Mutant 109 survives: `request_q` stuck at 1 in the ring-side copy condition of
+  `nse_ring_snap` (lane 1's snapshot register). By reading the RTL (no proof was run),
+  the mutant copies the holding register again while the acknowledge is still high
+  after a handshake, when that register holds the value just copied, so no read
+  changes. It would differ only after a ring reset that ends while the core side's
+  acknowledge is still high; the specification's shortest ring reset (10 `ring_clk`
+  and 100 `clk` cycles) outlasts the 3 `clk` cycles in which the acknowledge falls, so
+  no bench run within the specification can show it, and none runs a shorter reset.
 - Sign-off adds the requirements' macro powers on top of each macro's Liberty power,
   so the power and IR figures count the macros high.
 - The locked planned sizes (48,000 cells for the partition, 32,000 for the top) are
