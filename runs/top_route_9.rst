@@ -92,6 +92,49 @@ inputs, in rounds like the tree stage's. It took 39 buffers, and the trees came 
 margin and none under 0 ps, against 675 and 67 (worst -28.0 ps) without the step, and
 took 496 delay cells instead of 803. Setup on the estimate did not change (-75.3 ps).
 
+The lanes' views at the top's hold
+----------------------------------
+
+The top times the lanes by their Liberty views, and flat timing of
+:doc:`top_route_8` read hold 31 ps worse in func at FF than sign-off did. A view's
+clock-to-output arc carries one delay for early and late analysis. The routed
+partition of 1bc791c was timed alone with its func SDC and SPEF, one sta session a
+corner, at every output (``report_checks -format end``, min and max), and its view
+was read at the SDC's output load:
+
+======  ===================  =======================  =====================
+Corner  View arc / latest    Earliest / (0.95 x arc)  Worst optimism (ps)
+======  ===================  =======================  =====================
+FF      0.972                0.910 to 0.93            20.7
+TT      0.970                0.909 to 0.93            27.7
+SS      0.966                0.908 to 0.93            40.2
+======  ===================  =======================  =====================
+
+The worst output is ``greq0_tag[2]`` at every corner. The top's plain early derate
+of 0.95 thus leaves hold at the lanes' outputs up to 40 ps optimistic. 48e5075 derates
+the lanes' arcs early by 0.86 in the top's three SDCs. It was not in this run's
+flow. Sign-off's slack check with that SDC on the final database of
+:doc:`top_route_8` (``signoff run --only sdc,slack -j 3``, a worktree at 48e5075):
+
+==========================  ======================  ======================
+Item                        Without the derate      With it
+==========================  ======================  ======================
+Hold, func FF               -3.7 ps, 2              -13.6 ps, 63
+Hold, shift TT              meets                   -6.9 ps, 40
+Hold, shift FF              -7.8 ps, 4              -14.9 ps, 141
+Output hold, shift FF       -5.4 ps, 2              -8.2 ps, 116
+Hold, capture TT / FF       -25.3 / -33.5 ps        -25.3 / -33.5 ps
+                            (22 / 108)              (62 / 245)
+Output hold, capture FF     meets                   -2.9 ps, 47
+==========================  ======================  ======================
+
+The new misses start at lane outputs: the request offsets into the windows' entry
+words (``u_lane2/greq0_offset[9]`` into ``u_xbar.g_window[4].u_window.entry_word[30]``)
+and the tuple outputs, which run from the lane straight to the south ports. The
+latter have no top cell between lane pin and port and no row beside them, so their
+hold budget must be met inside the partition. Flat timing had read -34.6 ps in func
+at FF, so about 10 ps of the gap is still not explained.
+
 Detailed route
 ~~~~~~~~~~~~~~
 
