@@ -138,6 +138,97 @@ at FF, so about 10 ps of the gap is still not explained.
 Detailed route
 ~~~~~~~~~~~~~~
 
-The detailed route was running when this part of the record was written. Its first
-pass left 24,309 violations in 18.3 minutes (28,116 in 23.9 minutes in
-:doc:`top_route_8`).
+Seven passes at twelve threads took 76 minutes (stage 4,753 s, 7,848 s in
+:doc:`top_route_8`):
+
+=====  ===========  ========  ===========  ===========
+Pass   Violations   Minutes   top_route_8  top_route_7
+=====  ===========  ========  ===========  ===========
+0      24,309       18.3      28,116       26,647
+1      7,412        21.5      9,733        9,109
+2      7,076        13.0      9,008        8,381
+3      1,535        10.2      2,426        1,756
+4      754          5.3       1,609        \-
+5      446          4.0       1,187        \-
+6      368          3.7       958          \-
+=====  ===========  ========  ===========  ===========
+
+The route again did not converge, but each pass left fewer violations than in
+either run before, and the last passes took under 4 minutes each. Of the 368 left,
+194 lie in the 10 um square at x = 160 to 170 um, y = 130 to 140 um and 36 in the
+square east of it, in lane 2's return box under bank 4's pin edge, where
+:doc:`top_route_8` left 583 of its 958. By kind they are shorts (126), end-of-line
+keep-out (117), end-of-line spacing (33) and cut spacing (12), on M2 (115), M3 (67),
+M4 (57) and M5 (35).
+
+ECO and final stage
+~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================  ===================
+Figure                     :doc:`top_route_8`   This run
+=========================  ===================  ===================
+Setup at SS, routed        -90.9 ps             -108.9 ps
+Flavour swaps              538                  949
+Setup at SS after ECO      -29.5 ps, TNS -292   -74.6 ps, TNS -1,992
+Hold at FF                 -4.5 ps, TNS -7.2    -4.5 ps, TNS -11.9
+Hold at SS                 +17.2 ps             +13.9 ps
+Slew pins                  9                    8
+Cell area                  4,656 um2            4,596 um2
+Hold buffers               1,821, 3.95%         1,574, 3.48%
+=========================  ===================  ===================
+
+The worst setup path runs in the allocator from group 2 into group 1
+(``u_xbar.g_window[3].u_window.bank_request[2]`` into
+``u_xbar.g_window[5].u_window.issue_tag[0]``), with 909 ps of data and the capture
+register 120 ps earlier than the launch one at SS. Routed, group 1's registers came
+to 662 ps at SS against 686 to 692 ps for the other three groups, where the global
+route's estimate had them within 17 ps. The two groups part at the ``clk`` port's
+first buffer, so the 5% derate falls on almost all of both paths. The ECO ran out of
+cells to swap on the last 106 paths.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kenitra_nse.toml -j 10`` on the final database (31 min), with the
+shift workload's power and IR in a run of its own (``-j 1 -D workload=shift --only
+power,ir``): **SIGNOFF FAIL kenitra_nse, 23 passed**; failed: slack; open: routing,
+drc, lvs, clocks, electrical, record. Slack failed only because the pending row for
+output hold no longer had a miss under it, so output hold now meets in every mode and
+corner. The row was removed afterwards, which leaves the run OPEN on the same items.
+
+==================================  ==========================  ==========================
+Item                                :doc:`top_route_8`          This run
+==================================  ==========================  ==========================
+Setup, func SS                      -27.7 ps, 19 endpoints,     -74.6 ps, 106 endpoints,
+                                    TNS -256 ps                 TNS -1,992 ps
+Hold, func FF                       -3.7 ps, 2                  -4.5 ps, 4
+Hold, shift FF                      -7.8 ps, 4                  -5.1 ps, 1
+Output hold, shift FF               -5.4 ps, 2                  meets
+Hold, capture SS / TT / FF          -14.1 / -25.3 / -33.5 ps    -32.8 / -18.2 / -11.8 ps
+                                    (8 / 22 / 108)              (75 / 54 / 100)
+Slew pins SS / TT / FF              9 / 5 / 5 (worst 522 ps)    8 / 7 / 4 (worst 387 ps)
+Router violations (sign-off count)  941                         357
+Routing items passed                3 of 28                     3 of 27
+DRC markers                         97 (7 of V7.AUX.1)          54 (none of V7.AUX.1)
+LVS shorts                          70                          38
+Clock-pin slew at TT                60.2 ps, 3 pins             79.6 ps, 25 pins
+Static IR, VDD func / shift         1.93% / 1.43%               1.69% / 1.43%
+Static IR, VSS func / shift         1.83% / \-                  1.72% / 1.30%
+Power, func / shift                 217.8 / 158.9 mW            217.1 / 158.9 mW
+Ports wired only to lane pins       1,240                       1,258
+==================================  ==========================  ==========================
+
+Capture hold at FF and TT improved with the test clocks level, but at SS it got worse.
+The worst capture paths all start at the ``desc`` ports and end in the descriptor skid
+registers (``desc2_valid`` into ``u_desc_slice2.u_skid.out_data[15]`` at SS), whose
+budget counts from the capture clock's mean arrival at the top's registers. The
+balance moved the groups' mean but not every group by the same amount, and these
+registers' functional setup still leaves no room for a delay cell. About 50 of the
+router's violations and 32 of the DRC markers lie on M5 along the lanes' top edge
+(y = 121.0 to 121.1 um), where the core grid's M5 straps end 96 nm above each lane
+and lane pins leave on M5 beside them. The other router violations sit in lane 2's
+return box. The clock-pin slew at TT was not read further.
+
+The ``port_buffers`` row (``tool:``) was tried again with signoff 1.6d and still
+fails in the same way, now on 1,258 ports. ``make lane-port-buffers`` finds exactly
+those ports wired only to lane pins and every one buffered inside its lane.

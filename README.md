@@ -11,34 +11,39 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is: its whole sign-off run gives
 SIGNOFF PASS (`runs/lane_budget_signoff.rst`, partition built at 1bc791c). The top was
-taken again from its floorplan at 49ae315 with a lower placement density, the test-mode
-hold repair keeping its 15 ps margin (it had kept none: the limit went to the timer in
-the wrong unit), and seven passes of the detailed route (`runs/top_route_8.rst`). Its
-sign-off gives SIGNOFF OPEN: 23 checks pass and every miss is on the pending list.
-Against the run before (`runs/top_route_7.rst`):
+taken again from its floorplan with the placement density of `runs/top_route_7.rst`,
+its clock tap roots on the default routing rule, the test clocks brought level again
+after global route, and the power grid's clipped via arrays removed
+(`runs/top_route_9.rst`, stages at af6405f). Its sign-off gives SIGNOFF OPEN once the
+output hold row, which no longer fails, is off the pending list: 23 checks pass and
+every miss is on the pending list. Against the run before (`runs/top_route_8.rst`):
 
-- setup at SS is -27.7 ps on 19 endpoints (-50.7 ps on 9), on an input port into a
-  lane pin through a hold delay cell that stands 36 um from its pin; every other mode
-  and corner meets;
-- hold misses by 3.7 ps in func at FF (-20.9 ps), 7.8 ps in shift at FF (-19.2 ps),
-  and in capture by 14 to 34 ps on the descriptor skid registers of slice 3;
-- slew pins 9 at SS (17), clock-pin slew at TT 60.2 ps on 3 pins (118 ps on 32), and
-  the clk port registers now meet their 50 ps;
-- routing still fails: 958 router violations after seven passes (1,756 after four),
-  still falling a third a pass, 583 of them around one square of lane 2's return
-  box; LVS shorts 70 (77), DRC markers 97 (239);
-- static IR on VDD in func rose to 1.93% (1.66%), under the 2.0% limit;
-- the project's lane clock-port check passes in every mode (8.7 ps at SS in shift and
-  capture, budget 10 ps; 33.6 ps before), and the top's shift simulation passes all
-  157 checks on this layout; flat timing fails (setup -98.5 ps at SS on an input port
-  into a lane's register, hold -34.6 ps at FF in func and down to -59.5 ps in capture
-  across the lane boundary).
+- the global route took 33 minutes (84) and left 33 overflow on its first pass (199),
+  and the detailed route's seven passes left 368 violations (958) in 76 minutes (131);
+  LVS shorts 38 (70), DRC markers 54 (97), V7.AUX.1 gone;
+- setup at SS is -74.6 ps on 106 endpoints (-27.7 ps on 19), between register groups
+  in the allocator, since group 1's tree came out 24 to 30 ps earlier than the others
+  once routed;
+- hold misses by 4.5 ps in func at FF, 5.1 ps in shift at FF, and in capture by 32.8,
+  18.2 and 11.8 ps at SS, TT and FF on the descriptor skid registers (-33.5 ps at FF
+  before); output hold meets everywhere;
+- slew pins 8 at SS (9), clock-pin slew at TT 79.6 ps on 25 pins (60.2 ps on 3);
+- static IR on VDD in func 1.69% (1.93%), limit 2.0%;
+- the top's shift simulation passes all 157 checks on this layout; the lane
+  clock-port check fails at SS in shift and capture by 0.1 ps (lane 2, 10.1 ps
+  against 10).
+
+The lanes' timing views give one clock-to-output delay for early and late analysis,
+which leaves the top's hold at lane outputs up to 40 ps optimistic. 48e5075 derates
+those arcs in the top's SDCs; it was not in this run, and on the layout of
+`runs/top_route_8.rst` it adds hold misses at lane outputs, some on ports wired only to
+lane pins, whose budget must be met in the partition (`runs/top_route_9.rst`).
 
 Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
 checkout on this flow; the last clean rebuild is that of 438509f
 (`runs/clean_signoff.rst`).
 
-![top, routed in runs/top_route_8.rst](runs/pictures/top_route_8.png)
+![top, routed in runs/top_route_9.rst](runs/pictures/top_route_9.png)
 
 ## Targets
 
@@ -56,16 +61,16 @@ checkout on this flow; the last clean rebuild is that of 438509f
 | Partition hold, routed, shift and capture | 0 | +6.6 ps at FF, +21.0 ps at TT (10 ps clock-port budget) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | same; shift workload run with `-D workload=shift` |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, every mode and corner | 0 | -27.7 ps at SS in func (19 endpoints); every other mode and corner meets | `runs/top_route_8.rst`, flow of 49ae315 |
-| Top setup slack, global route, SS | 0 | -72.5 ps after the balance stage (-94.2 ps before it, on the same estimate) | same |
-| Top hold, routed | 0 | func +16.7 ps at SS, +5.1 ps at TT, -3.7 ps at FF; shift +10.2 ps at SS, +2.4 ps at TT, -7.8 ps at FF; capture -14.1 ps at SS, -25.3 ps at TT, -33.5 ps at FF (descriptor skid registers) | same |
-| Top hold buffers | under 10% of cell area | 3.95% (1,821 buffers, flow's final report) | same |
-| Top global route overflow | 0 | 98 after repair | same |
-| Top detailed route | no violation | 958 router violations after 7 passes | same |
-| Top static IR, func and shift workloads | at most 2.0% | 1.93% and 1.43% on VDD, 1.83% on VSS in func | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 8.7 ps at SS, 5.8 ps at TT, 5.2 ps at FF (33.6 ps at SS in `runs/top_route_7.rst`) | `runs/top_route_8.rst`, `make clock-skew` |
+| Top setup slack, routed, every mode and corner | 0 | -74.6 ps at SS in func (106 endpoints); every other mode and corner meets | `runs/top_route_9.rst`, flow of af6405f |
+| Top setup slack, global route, SS | 0 | -75.3 ps after the balance stage (-80.5 ps before it, on the same estimate) | same |
+| Top hold, routed | 0 | func +14.6 ps at SS, +7.1 ps at TT, -4.5 ps at FF; shift +8.6 ps at SS, +5.0 ps at TT, -5.1 ps at FF; capture -32.8 ps at SS, -18.2 ps at TT, -11.8 ps at FF (descriptor skid registers); output hold meets | same |
+| Top hold buffers | under 10% of cell area | 3.48% (1,574 buffers, flow's final report) | same |
+| Top global route overflow | 0 | 44 after repair | same |
+| Top detailed route | no violation | 368 router violations after 7 passes | same |
+| Top static IR, func and shift workloads | at most 2.0% | 1.69% and 1.43% on VDD, 1.72% and 1.30% on VSS | same (shift with `-D workload=shift --only power,ir`) |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 10.1 ps at SS (lane 2, fails), 8.5 ps at TT, 7.8 ps at FF (8.7 ps at SS in `runs/top_route_8.rst`) | `runs/top_route_9.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_8.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record (FAIL as run, on the output hold row that no longer failed and was then removed) | `runs/lane_budget_signoff.rst`; `runs/top_route_9.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -141,26 +146,32 @@ views`.
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top (`runs/top_route_8.rst`, flow of 49ae315). Sign-off is OPEN with 23 checks
+- The top (`runs/top_route_9.rst`, flow of af6405f). Sign-off is OPEN with 23 checks
   passing.
-- Routing: 958 router violations after seven passes, still falling by a third a pass;
-  583 of them lie around one 10 um square of lane 2's return box (x = 160 to 170 um,
-  y = 130 to 150 um; 309 cells at 40% and 18.8 pins a square micron), where
-  return-mux gates, bank read-data buffers and part of group 1's tree meet. The lower
-  placement density of this run eased the band (95 to 89% of its horizontal tracks)
-  but crowded the bank row (67 to 94%). Next: that square spread or its traffic moved,
-  then the route to convergence.
-- Delay cells at macro pins: hold cells at lane and SRAM pins stand far from their
-  pins (the balance stage's 172 of 236 over 10 um, and one of the global-route
-  stage's 36 um from lane 0's nbr_data[36], where it sets the worst setup path at
-  205 ps). ae908ac puts the balance stage's cells beside the pin; the global-route
-  stage's `insert_buffer` and the lanes' south-edge pins, which have no row beside
-  them, are still open.
-- Capture hold on the descriptor skid registers (-33.5 ps at FF, 108 endpoints), which
-  the repair skips for want of functional setup slack; shift hold at FF (-7.8 ps) and
-  the ring output port's hold in shift at FF (-5.4 ps).
-- Slew at SS: 9 pins (worst 522 ps); clock-pin slew at TT 60.2 ps on 3 pins.
-- Static IR on VDD in func at 1.93% against the 2.0% limit.
+- Routing: 368 router violations after seven passes, still falling by a fifth a pass.
+  230 of them lie in lane 2's return box under bank 4's pin edge (x = 160 to 180 um,
+  y = 130 to 140 um), where every run so far has left most of its violations, and
+  about 50 on M5 at the lanes' top edge, where the core grid's M5 straps end 96 nm
+  above each lane beside lane pins on M5. Next: the strap ends kept clear of the
+  lane pins, that square's traffic, and more passes (the last ones take under 4
+  minutes).
+- Setup at SS, -74.6 ps between register groups in the allocator: group 1's tree
+  came out 24 to 30 ps earlier than the others once routed, where the global route's
+  estimate had them within 17 ps, and the groups share only the `clk` port's first
+  buffer, so the 5% derate falls on almost the whole of both clock paths.
+- Capture hold on the descriptor skid registers fed by the `desc` ports (-32.8 ps at
+  SS, 75 endpoints), which the repair skips for want of functional setup slack; func
+  and shift hold at FF (-4.5 and -5.1 ps).
+- The lanes' views are optimistic for hold at lane outputs (up to 40 ps at SS).
+  48e5075 derates them in the top's SDCs, not yet in a routed run; on the layout of
+  `runs/top_route_8.rst` it brings func hold at FF to -13.6 ps and output hold at the
+  tuple ports, which have no top cell, to -8.2 ps in shift at FF. Those ports' budget
+  must be met inside the partition.
+- Lane 2's clock ports 10.1 ps apart at SS in shift and capture (budget 10 ps): the
+  balance stage adds whole 33 ps buffers and left the 13 ps that its estimate showed.
+- Slew at SS: 8 pins (worst 387 ps); clock-pin slew at TT 79.6 ps on 25 pins.
+- Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
+  since 3ee37bd such a pin takes a cell only for a hold miss.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
 - Mutant 109 survives: `request_q` stuck at 1 in the ring-side copy condition of
