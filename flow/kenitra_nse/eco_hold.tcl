@@ -32,7 +32,7 @@ proc extract_to { database file log } {
   puts $stream [list write_spef $file]
   close $stream
   file delete $file
-  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>&1 } message] } {
+  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>@1 } message] } {
     error "extraction failed ($message), see $log"
   }
   if { ![file exists $file] } {

@@ -116,7 +116,7 @@ proc slew_pins { fraction } {
   puts $stream [list slew_timing $file $::env(SDC_FILE) [expr { $fraction * $::env(GRT_SLEW_LIMIT_PS) }]]
   close $stream
   set log [file join $::env(BUILD_DIR) logs 7_2_grt_slew.log]
-  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>&1 } message] } {
+  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>@1 } message] } {
     error "slew timing failed ($message), see $log"
   }
   set stream [open $log]
