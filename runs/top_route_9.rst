@@ -232,3 +232,67 @@ return box. The clock-pin slew at TT was not read further.
 The ``port_buffers`` row (``tool:``) was tried again with signoff 1.6d and still
 fails in the same way, now on 1,258 ports. ``make lane-port-buffers`` finds exactly
 those ports wired only to lane pins and every one buffered inside its lane.
+
+Own checks
+~~~~~~~~~~
+
+Run in the worktree after sign-off with ``make layout-figures lane-port-buffers`` (one
+thread, beside sign-off) and ``make clock-skew flat-timing CHECKS_THREADS=6``, all with
+``nse_lane_VIEWS_TARGET=lane-final-views``. The top's shift simulation ran by hand
+(``scripts/scan_flush/run.sh kenitra_nse`` on both final netlists and this placement's
+chain map, two threads). The four-state run and the partition's own checks were not
+run again, since the partition did not change.
+
+=============================  ======  ====================================================
+Check                          Result  Figures
+=============================  ======  ====================================================
+Lane clock ports               FAIL    10.1 ps at SS in shift and capture (lane 2, ring_clk
+(``clock-skew``)                       late), 8.5 ps at TT, 7.8 ps at FF (budget 10 ps; 8.7
+                                       ps at SS in :doc:`top_route_8`); func passes
+Flat timing (``flat-timing``)  FAIL    setup -74.6 ps in func at SS, as sign-off; hold
+                                       -20.5, -21.4, -31.7 ps in func at SS, TT, FF, -24.3,
+                                       -21.5, -32.8 ps in shift and -44.4, -31.0, -32.8 ps in
+                                       capture
+Layout figures                 PASS    SLVT 9.1%, hold buffers 1.89% of the block's cell
+                                       area, widest channel 6.05 um, outline 1.545:1
+Lane port buffers              PASS    1,258 ports wired only to lane pins, none
+                                       unbuffered
+Top shift simulation           PASS    157 of 157 checks, busiest shift edge 25.2% of the
+                                       scan flops
+=============================  ======  ====================================================
+
+Lane 2's pins stood 13.2 ps apart at SS on the balance stage's estimate, and step 2b
+adds whole balance buffers (33 ps) to the nearest, so it added none. The flat hold
+misses in func and shift start in a lane and end in the top (lane 3's
+``window_base[22]`` into ``u_xbar.g_return[6].u_return.gret_value[20]`` at FF), the
+kind that the derate of 48e5075 brings into the top's own timing. The worst in
+capture is sign-off's own, ``desc2_valid`` into ``u_desc_slice2.u_skid.out_data[15]``.
+Flat hold improved in shift (about -49 ps in :doc:`top_route_8`) and capture (-52 to
+-60 ps).
+
+What the run showed
+-------------------
+
+* Taking the non-default rule off the tap roots before the global route saved 51
+  minutes and, with the density of :doc:`top_route_7`, let the detailed route reach 368
+  violations in 76 minutes. The return box under bank 4 is still where the route
+  stalls, and the lanes' top edge is a second, smaller cause: the core grid's M5 straps
+  end 96 nm above each lane, beside lane pins that leave on M5.
+* The capture clock must be brought level again after the global route, as the
+  functional clock already was: the step took the repair's leftovers from 67
+  endpoints under 0 ps to none on the estimate, and routed capture hold at FF from
+  -33.5 to -11.8 ps. The port-fed skid registers still miss in capture at SS.
+* Setup at SS moved from -27.7 to -74.6 ps on one routed outcome of the clock trees:
+  group 1 came out 24 to 30 ps early. The group balance is made on the global route's
+  estimate, and the groups share only the first buffer after the ``clk`` port.
+* Static IR on VDD fell from 1.93 to 1.69% with the density back at 0.40.
+* The lanes' views leave the top's hold at lane outputs optimistic; flat timing still
+  reads 31.7 ps in func at FF, about what the derate of 48e5075 accounts for.
+
+Next
+----
+
+The M5 strap ends kept clear of the lanes' pins in ``pdn.tcl``; step 2b with a finer
+delay than a whole balance buffer; the return box under bank 4; the top's run with the
+derate of 48e5075 and the partition's tuple-port hold budget raised to cover it; the
+port-fed skid registers in capture; and a few more detailed-route passes.
