@@ -62,10 +62,13 @@ $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
 # to the hold margin at the SRAM pins (scan_hold.tcl): the banks' write-data
 # pins came out 36 ps worse at FF routed than on this estimate in
 # runs/top_route_7.rst (15 ps of margin met, -20.9 ps routed).
+# LANE_PIN_FINE_PS is the gap between a lane's two clock pins in capture at SS
+# (ps) that step 2c takes down with faster flavours of the later pin's balance
+# buffers, the super-low Vt above LANE_PIN_FINE_SWITCH ps, the low Vt below.
 top_balance_BUILD    := $(top_back_BUILD)
 top_balance_SDC      := $(top_back_SDC)
 top_balance_SETTINGS  = $(top_route_SETTINGS) GRT_SLEW_FRACTION=0.8 GRT_SLEW_LIMIT_PS=320 \
-                        HOLD_SRAM_EXTRA_PS=25
+                        HOLD_SRAM_EXTRA_PS=25 LANE_PIN_FINE_PS=4 LANE_PIN_FINE_SWITCH=9
 
 $(eval $(call openroad_stage,top-grt-balance,top-grt,top_balance,7_2_grt_balance, \
   $(TOP_SCRIPTS)/grt_balance.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/slew_drivers.tcl \
@@ -101,11 +104,13 @@ top-cts-modes: top-cts
 # layout reaches sign-off with what the router has left listed as misses. On
 # runs/top_route_7.rst four passes (ROUTE_END_ITER=3 on the command line) left
 # 21,309, 8,919, 8,278 and 1,733 violations, the last pass taking 19 minutes:
-# still falling fast, so seven passes.
+# still falling fast, so seven passes. On runs/top_route_9.rst those seven
+# passes took 79 minutes and left 24,309, 7,412, 7,076, 1,535, 754, 446 and 368
+# violations, the last three passes under four minutes each: thirteen passes.
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
 top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
-                       ROUTE_END_ITER=6
+                       ROUTE_END_ITER=12
 top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt-balance,top_detail,8_route, \

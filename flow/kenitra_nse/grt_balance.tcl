@@ -236,15 +236,26 @@ for { set round 0 } { $round < 6 } { incr round } {
 # modes' paths to the pins. The earlier pin's mux gets buffers on A1, in
 # whole buffers to the nearest, in a capture-mode session of its own at SS.
 set capture_sdc [string map {_func.sdc _capture.sdc} $::env(SDC_FILE)]
-set lane_buffers 0
-for { set round 0 } { $round < 3 } { incr round } {
-  set found [test_balance::measure $capture_sdc global_routing]
-  set work {}
+# Each lane's {lane clk_arrival ring_arrival clk_net ring_net} in capture at
+# SS; the pairs' text goes to PAIRS_NAME in the caller.
+proc lane_pins_in_capture { sdc pairs_name } {
+  upvar 1 $pairs_name pairs
+  set found [test_balance::measure $sdc global_routing]
   set pairs {}
+  set lanes {}
   foreach lane {0 1 2 3} clk_net [clock_mux_outputs lane_clk] ring_net [clock_mux_outputs lane_ring] {
     set clk [dict get $found lane_clk $lane]
     set ring [dict get $found lane_ring_clk $lane]
     lappend pairs [format "%d: clk %.1f ring_clk %.1f" $lane $clk $ring]
+    lappend lanes [list $lane $clk $ring $clk_net $ring_net]
+  }
+  return $lanes
+}
+set lane_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set work {}
+  foreach entry [lane_pins_in_capture $capture_sdc pairs] {
+    lassign $entry lane clk ring clk_net ring_net
     if { $ring > $clk } {
       set count [buffer_count [expr { $ring - $clk }]]
       set net $clk_net
@@ -263,8 +274,85 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   balance_edits $work
 }
+
+# 2c. What whole buffers leave between a lane's two pins
+# Step 2b adds a buffer only for a gap of more than half a buffer (16.5 ps),
+# so on the route of runs/top_route_9.rst lane 2's ring_clk pin stayed 13.2 ps
+# after its clk pin on this stage's estimate and came 10.1 ps after it routed,
+# over the 10 ps budget of the lane-clock-ports check. The later pin's own
+# chain of balance buffers on its mux's test input (each buffer drives only
+# the next one or the mux's A1 pin, so no other pin or mode sees it) takes a
+# faster flavour of the same cell, one buffer a round, swapped in place with
+# no new wire: the low Vt for a gap up to LANE_PIN_FINE_SWITCH ps and the
+# super-low Vt above it, until the gap is under LANE_PIN_FINE_PS.
+proc later_pin_chain { net } {
+  set mux NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set mux [$iterm getInst]
+    }
+  }
+  set chain {}
+  set pin [$mux findITerm A1]
+  while { 1 } {
+    set input [$pin getNet]
+    if { $input == "NULL" || [llength [$input getITerms]] != 2 } {
+      break
+    }
+    set driver [$input getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend chain [$driver getInst]
+    set pin [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+proc faster_flavour { master suffix } {
+  if { ![regexp {^(.*_ASAP7_75t_)R$} $master -> stem] } {
+    return ""
+  }
+  return $stem$suffix
+}
+set fine $::env(LANE_PIN_FINE_PS)
+set fine_switch $::env(LANE_PIN_FINE_SWITCH)
+set lane_swaps 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set swaps {}
+  foreach entry [lane_pins_in_capture $capture_sdc pairs] {
+    lassign $entry lane clk ring clk_net ring_net
+    set gap [expr { abs($ring - $clk) }]
+    if { $gap < $fine } {
+      continue
+    }
+    set later [expr { $ring > $clk ? $ring_net : $clk_net }]
+    set suffix [expr { $gap > $fine_switch ? "SL" : "L" }]
+    foreach buffer [later_pin_chain $later] {
+      set target [faster_flavour [[$buffer getMaster] getName] $suffix]
+      if { $target != "" } {
+        lappend swaps $lane $buffer $target
+        break
+      }
+    }
+  }
+  balance_note "Lane pins in capture, fine round $round (pin arrival at SS, ps): [join $pairs {, }]"
+  if { [llength $swaps] == 0 } {
+    break
+  }
+  if { $round == 3 } {
+    balance_note "Lane pins: fine rounds ended with a gap of $fine ps or more"
+    break
+  }
+  foreach {lane buffer target} $swaps {
+    balance_note "Lane pins: lane $lane [$buffer getName] [[$buffer getMaster] getName] to $target"
+    $buffer swapMaster [[ord::get_db] findMaster $target]
+    incr lane_swaps
+  }
+  estimate_parasitics -global_routing
+}
 balance_note "Balance: $tap_buffers tap buffers, $group_buffers mux buffers, $test_buffers test-input\
-  buffers for the test modes and $lane_buffers lane test-input buffers of $::env(CTS_BALANCE_BUFFER)"
+  buffers for the test modes and $lane_buffers lane test-input buffers of $::env(CTS_BALANCE_BUFFER),\
+  $lane_swaps lane test-input buffers to a faster flavour"
 
 # 3. Drivers near the slew limit
 # The detailed route lengthens some band nets beyond their global route: in

@@ -84,7 +84,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # lanes take M7 straps at twice the core's density: with each lane at its
 # sign-off power, the floorplan estimate's worst VSS drop fell from 15.5 to
 # 13.9 mV and the worst VDD drop moved off the lanes (runs/top_route_5.rst).
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells nse_lane -halo {0 0 0 0}
+# The lane's 287 top-edge pins leave on M5. With no halo the core grid's M5
+# straps ended 96 nm above each lane, beside those pins, and about 50 router
+# violations and 32 DRC markers of runs/top_route_9.rst sat there. A halo of
+# 0.8 um at the lanes' top edge starts those straps at 121.83 um, still under
+# the first full row's rail at 122.04 um, so every M2 to M5 via stack of the
+# grid stays (the same count as without the halo on route 9's floorplan).
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells nse_lane -halo {0 0 0 0.8}
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.3 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8}
