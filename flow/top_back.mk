@@ -26,9 +26,10 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/nse_lane_slow.lib $(TOP_LANE_VIEWS)/nse_
 # (runs/top_route_4.rst). The register groups then hang on trunks of eight
 # taps each (group_trunks.tcl), and the clock nets route on M6 and M7, which
 # took the skew inside the groups on the global route from 81 to 185 ps down
-# to 31 to 98 ps (runs/top_tree_trials.rst).
+# to 31 to 98 ps (runs/top_tree_trials.rst). TRUNK_SLICE_WIDTH (um) cuts a
+# slice that reaches further along x into taps of their own.
 TOP_CTS_SETTINGS := CTS_MAX_SLEW=55 CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=15 \
-                    TRUNK_SLICES=8 CLOCK_MIN_ROUTING_LAYER=M6 \
+                    TRUNK_SLICES=8 TRUNK_SLICE_WIDTH=40 CLOCK_MIN_ROUTING_LAYER=M6 \
                     CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
                     CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_PS=10 \
                     CTS_BUFFERS=BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_R,BUFx12_ASAP7_75t_R \

@@ -53,9 +53,39 @@ proc trunk_level { group taps master y level } {
   return [$buffer findITerm A]
 }
 
-# Taps and trunk under each net; returns the tap nets
+# A slice's {iterm x y} entries, sorted by x, cut at their widest gaps in x
+# until no piece is wider than MAX_WIDTH (database units). A group with few
+# registers at one end of the die gets a slice that reaches across it: on the
+# tree of runs/top_route_9.rst group 3's last slice spanned 161 um (113 to 274 um)
+# and group 0's first 145 um, and a leaf net of the tree under group 3's
+# last tap ran 81 um from its buffer to bank 7's slice registers, whose
+# clock pins then missed the 60 ps slew limit at TT (79.6 ps, 25 pins).
+proc trunk_pieces { members max_width } {
+  set first [lindex $members 0 1]
+  set last [lindex $members end 1]
+  if { [llength $members] < 2 || $last - $first <= $max_width } {
+    return [list $members]
+  }
+  # Cut at the widest gap between neighbours in x
+  set cut 1
+  set widest -1
+  for { set i 1 } { $i < [llength $members] } { incr i } {
+    set gap [expr { [lindex $members $i 1] - [lindex $members [expr { $i - 1 }] 1] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  concat [trunk_pieces [lrange $members 0 [expr { $cut - 1 }]] $max_width] \
+    [trunk_pieces [lrange $members $cut end] $max_width]
+}
+
+# Taps and trunk under each net; returns the tap nets. Each of SLICES slices
+# of equal register count is cut further into pieces no wider than
+# TRUNK_SLICE_WIDTH um, with a tap each.
 proc build_group_trunks { nets slices master_name } {
   set master [[ord::get_db] findMaster $master_name]
+  set max_width [expr { round($::env(TRUNK_SLICE_WIDTH) * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
   set ::trunk_count 0
   set tap_nets {}
   set group 0
@@ -77,17 +107,23 @@ proc build_group_trunks { nets slices master_name } {
     }
     set entries [lsort -integer -index 1 $entries]
     set count [llength $entries]
-    set taps {}
+    set pieces {}
     for { set slice 0 } { $slice < $slices } { incr slice } {
       set members [lrange $entries [expr { $slice * $count / $slices }] \
                      [expr { ($slice + 1) * $count / $slices - 1 }]]
       if { [llength $members] == 0 } {
         continue
       }
+      lappend pieces {*}[trunk_pieces $members $max_width]
+    }
+    set taps {}
+    set slice 0
+    foreach members $pieces {
       set x [trunk_median [lmap entry $members { lindex $entry 1 }]]
       set y [trunk_median [lmap entry $members { lindex $entry 2 }]]
       set tap [trunk_buffer "clktap_${group}_$slice" $master $x $y]
       set tap_net [trunk_net "clknet_tap_${group}_$slice"]
+      incr slice
       [$tap findITerm Y] connect $tap_net
       foreach entry $members {
         set iterm [lindex $entry 0]
@@ -108,7 +144,8 @@ proc build_group_trunks { nets slices master_name } {
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $driven
     $root connect $driven
-    puts "Group trunk [$net getName]: [llength $sinks] sinks in [llength $taps] slices"
+    puts "Group trunk [$net getName]: [llength $sinks] sinks in [llength $taps] taps over $slices slices:\
+      [lmap piece $pieces { llength $piece }] sinks a tap"
     incr group
   }
   return $tap_nets
