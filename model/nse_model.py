@@ -347,6 +347,8 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
     port_windows = [[] for _ in range(2 * LANES)]
     bank_pointer = [0] * BANKS
     port_pointer = [0] * (2 * LANES)
+    offers = [None] * BANKS
+    waiting = set()
     issue_log = {}
     ready = [dict() for _ in range(LANES)]
     head = [0] * LANES
@@ -368,32 +370,56 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
             for port, offset, entry in requests:
                 port_windows[2 * lane + port].append((cycle + 2, offset, entry))
 
-        # Separable allocator on the window register contents
-        proposals = {}
+        # Acceptance on the offer registers: each port takes the first offer in its
+        # round-robin order, which is the oldest entry for that bank in its window
+        offered = {}
+        for bank, offer in enumerate(offers):
+            if offer is not None:
+                offered.setdefault(offer[0], []).append(bank)
+        accepted = set()
+        for port, banks in offered.items():
+            bank = min(banks, key=lambda bank: (bank - port_pointer[port]) % BANKS)
+            port_pointer[port] = (bank + 1) % BANKS
+            entry = offers[bank][1]
+            for position, (when, offset, oldest) in enumerate(port_windows[port]):
+                if when <= cycle and offset % BANKS == bank:
+                    if oldest != entry:
+                        raise RuntimeError("an offer names an entry that is not the oldest")
+                    del port_windows[port][position]
+                    break
+            accepted.add(bank)
+            lane = port // 2
+            models[lane].credit_returns.append((cycle + 3, port % 2))
+            ready[lane][entry] = cycle + 4
+        if any(port in waiting and not any(bank in accepted for bank in offered.get(port, []))
+               for port in range(2 * LANES)):
+            conflict_cycles += 1
+
+        # Offers on the window register contents. A bank keeps an offer that was not
+        # accepted, and leaves out the port whose offer it has just had accepted.
+        waiting = set()
+        for port in range(2 * LANES):
+            if any(when <= cycle and not (offers[offset % BANKS] is not None
+                                          and offers[offset % BANKS][0] == port)
+                   for when, offset, _ in port_windows[port]):
+                waiting.add(port)
         for bank in range(BANKS):
+            if offers[bank] is not None and bank not in accepted:
+                continue
+            served = offers[bank][0] if offers[bank] is not None else None
+            offers[bank] = None
             candidates = [port for port in range(2 * LANES)
-                          if any(when <= cycle and offset % BANKS == bank
-                                 for when, offset, _ in port_windows[port])]
+                          if port != served
+                          and any(when <= cycle and offset % BANKS == bank
+                                  for when, offset, _ in port_windows[port])]
             if not candidates:
                 continue
             pick = min(candidates, key=lambda port: (port - bank_pointer[bank]) % (2 * LANES))
-            proposals.setdefault(pick, []).append(bank)
-        granted_ports = set()
-        for port, banks in proposals.items():
-            bank = min(banks, key=lambda bank: (bank - port_pointer[port]) % BANKS)
-            port_pointer[port] = (bank + 1) % BANKS
-            bank_pointer[bank] = (port + 1) % (2 * LANES)
-            for position, (when, offset, entry) in enumerate(port_windows[port]):
+            bank_pointer[bank] = (pick + 1) % (2 * LANES)
+            for when, offset, entry in port_windows[pick]:
                 if when <= cycle and offset % BANKS == bank:
-                    del port_windows[port][position]
+                    offers[bank] = (pick, entry)
                     break
-            granted_ports.add(port)
-            lane = port // 2
-            models[lane].credit_returns.append((cycle + 3, port % 2))
-            ready[lane][entry] = cycle + 3 + 2
-        if any(port not in granted_ports and any(when <= cycle for when, _, _ in port_windows[port])
-               for port in range(2 * LANES)):
-            conflict_cycles += 1
 
         # Misses are ready at allocation
         for lane in range(LANES):

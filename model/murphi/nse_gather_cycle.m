@@ -1,7 +1,7 @@
 -- Gather protocol cycle by cycle: every table is a register read at the start of
--- the cycle and written at its end. Issue, window, allocator, bank read path,
--- return mux, ROB value write and ready bit, head read. No bypass anywhere, as
--- the specification states none.
+-- the cycle and written at its end. Issue, window, the allocator's offer and
+-- acceptance stages, bank read path, return mux, ROB value write and ready bit,
+-- head read. No bypass anywhere, as the specification states none.
 
 const
   LANES: 2;
@@ -59,6 +59,7 @@ var
   window: array [lane_t] of queue_t;
   bank_pointer: array [bank_t] of lane_t;
   port_pointer: array [lane_t] of bank_t;
+  offer: array [bank_t] of flight_t;
   bank_path: array [bank_t] of array [stage_t] of flight_t;
   return_reg: array [lane_t] of flight_t;
 
@@ -115,6 +116,7 @@ begin
   end;
   for bank: bank_t do
     bank_pointer[bank] := 0;
+    empty(offer[bank]);
     for stage: stage_t do empty(bank_path[bank][stage]); end;
   end;
 end;
@@ -127,13 +129,13 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
       next_credit: array [lane_t] of fill_t;
       next_window: array [lane_t] of queue_t;
       next_path: array [bank_t] of array [stage_t] of flight_t;
+      next_offer: array [bank_t] of flight_t;
       next_return: array [lane_t] of flight_t;
       choice: choice_t;
       reading: array [lane_t] of boolean; read_entry: array [lane_t] of entry_t;
       written: array [lane_t] of boolean; written_entry: array [lane_t] of entry_t;
       entry: entry_t; lane: lane_t; bank: bank_t; slot: fill_t;
-      pick: array [bank_t] of lane_t; picked: array [bank_t] of boolean;
-      granted: array [bank_t] of boolean; accepted: boolean; found: boolean;
+      accepted: array [bank_t] of boolean; found: boolean;
       returns: array [lane_t] of 0..BANKS;
   begin
     next_rob := rob;
@@ -141,6 +143,15 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
     next_used := used;
     next_credit := credit;
     next_window := window;
+
+    -- An offer in flight names the oldest entry for its bank in its port's window
+    for b: bank_t do
+      if offer[b].valid then
+        slot := oldest_for(window[offer[b].lane], b);
+        assert slot < WINDOW "offer without its entry";
+        assert window[offer[b].lane].item[slot].tag = offer[b].tag "offer of an entry that is not the oldest";
+      end;
+    end;
 
     for l: lane_t do
 
@@ -202,40 +213,49 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
       end;
     end;
 
-    -- Separable allocator on the window registers. A fill beat takes both banks.
+    -- Acceptance on the offer registers. Each port takes the first offer in its
+    -- round-robin order, unless a fill beat holds that bank in this cycle.
+    for b: bank_t do accepted[b] := false; end;
+    for l: lane_t do
+      found := false;
+      for step: bank_t do
+        bank := (port_pointer[l] + step) % BANKS;
+        if !found & offer[bank].valid then
+          if offer[bank].lane = l then
+            found := true;
+            if !fill then
+              assert !accepted[bank] "bank accepted twice";
+              accepted[bank] := true;
+              slot := oldest_for(next_window[l], bank);
+              next_path[bank][0] := offer[bank];
+              remove(next_window[l], slot);
+              credit_pipe[l][0] := true;
+              port_pointer[l] := (bank + 1) % BANKS;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- Offers on the window registers. A bank keeps an offer that was not accepted.
+    -- Otherwise it offers the oldest entry for it of the first port in its order,
+    -- leaving out the port whose offer was accepted in this cycle.
     for b: bank_t do
-      picked[b] := false;
-      granted[b] := false;
-      if !fill then
+      if offer[b].valid & !accepted[b] then
+        next_offer[b] := offer[b];
+      else
+        empty(next_offer[b]);
         found := false;
         for step: lane_t do
           lane := (bank_pointer[b] + step) % LANES;
-          if !found & oldest_for(window[lane], b) < WINDOW then
+          slot := oldest_for(window[lane], b);
+          if !found & slot < WINDOW & !(offer[b].valid & offer[b].lane = lane) then
             found := true;
-            pick[b] := lane;
-          end;
-        end;
-        picked[b] := found;
-      end;
-    end;
-    for l: lane_t do
-      accepted := false;
-      for step: bank_t do
-        bank := (port_pointer[l] + step) % BANKS;
-        if !accepted & picked[bank] then
-          if pick[bank] = l then
-            accepted := true;
-            assert !granted[bank] "bank granted twice";
-            granted[bank] := true;
-            slot := oldest_for(next_window[l], bank);
-            next_path[bank][0].valid := true;
-            next_path[bank][0].lane := l;
-            next_path[bank][0].tag := next_window[l].item[slot].tag;
-            next_path[bank][0].value := next_window[l].item[slot].offset + 1;
-            remove(next_window[l], slot);
-            credit_pipe[l][0] := true;
-            port_pointer[l] := (bank + 1) % BANKS;
-            bank_pointer[bank] := (l + 1) % LANES;
+            next_offer[b].valid := true;
+            next_offer[b].lane := lane;
+            next_offer[b].tag := window[lane].item[slot].tag;
+            next_offer[b].value := window[lane].item[slot].offset + 1;
+            bank_pointer[b] := (lane + 1) % LANES;
           end;
         end;
       end;
@@ -270,6 +290,7 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
     credit := next_credit;
     window := next_window;
     bank_path := next_path;
+    offer := next_offer;
     return_reg := next_return;
   end;
 end;
