@@ -1,9 +1,10 @@
-// Gather crossbar between the eight lane ports and the eight value banks. Each port
-// has an 8-entry request window, and each cycle every bank picks one port
-// round-robin among those holding a request for it, then every port accepts one of
-// its grants round-robin. The result is registered at the middle of the band, loads
-// the bank address register beside the bank in the next cycle, and the word returns
-// through the port's return register beside the lane, 5 cycles after greq.
+// Gather crossbar between the eight lane ports, each with an 8-entry request window,
+// and the eight value banks. In the first allocation cycle every bank picks one port
+// round-robin among those holding a request for it and registers an offer of that
+// port's oldest entry. In the second every port accepts one of its offers
+// round-robin, while the offered word already goes on to the bank address register
+// and is read there. Only an accepted offer returns, through the port's return
+// register beside the lane, 5 cycles after greq.
 module nse_xbar (
   input [3:0] group_clk,
   input rst_n,
@@ -23,44 +24,50 @@ module nse_xbar (
   output reg conflict_cycle);
 
   // Lane k's ports run on group 3 - k and bank b on group b / 2. Each arbiter runs
-  // with the port or bank it serves, as does each bank's request stage, and the fill
-  // data is split evenly. The fill control sits on group 0 and the conflict flag on
+  // with the port or bank it serves, as do each bank's offer and stage registers, and
+  // the fill data is split evenly. The fill control sits on group 0 and the conflict flag on
   // group 1.
   reg [3:0] group_rst_n;
 
   wire [63:0] window_request;
   wire [511:0] window_word;
-  wire [7:0] occupied;
   wire [63:0] accept;
   wire [7:0] issue_valid;
   wire [63:0] issue_bank;
   wire [55:0] issue_tag;
   wire [63:0] bank_grant;
   wire [7:0] bank_allocated;
+  wire [7:0] bank_hold;
+  wire [7:0] bank_advance;
+  wire [63:0] offer;
+  wire [63:0] offer_next;
+  wire [63:0] stage_word_next;
+  wire [63:0] port_choice;
   wire [7:0] port_accepted;
   wire [7:0] fill_bank;
   wire [7:0] fill_write;
   wire [7:0] fill_word;
   wire [127:0] write_data;
   wire [511:0] read_data;
-  reg [63:0] gather_word;
-  reg [63:0] bank_request;
-  reg [63:0] port_grant;
+  reg [63:0] offer_word;
+  wire [63:0] bank_request;
+  wire [63:0] port_offer;
+  wire [63:0] port_visible;
   reg [63:0] bank_accept;
   reg [7:0] stage_valid;
   reg [63:0] stage_word;
+  reg [7:0] waiting;
 
   genvar g;
   genvar q;
   genvar b;
-  integer m;
-  integer n;
-  integer x;
-  integer y;
   integer u;
   integer v;
   integer w;
   integer z;
+  integer p;
+  integer c;
+  integer d;
 
   // one reset register per group
   for (g = 0; g < 4; g = g + 1) begin : g_reset
@@ -79,7 +86,6 @@ module nse_xbar (
       .write_tag(greq_tag[7*q +: 7]),
       .bank_request(window_request[8*q +: 8]),
       .bank_word(window_word[64*q +: 64]),
-      .occupied(occupied[q]),
       .accept(accept[8*q +: 8]),
       .issue_valid(issue_valid[q]),
       .issue_bank(issue_bank[8*q +: 8]),
@@ -88,12 +94,12 @@ module nse_xbar (
 
   assign gcredit = issue_valid;
 
-  // bank stage of the allocator: bank_request[8*b+q] is port q asking for bank b
-  always @* begin
-    for (m = 0; m < 8; m = m + 1) begin
-      for (n = 0; n < 8; n = n + 1) begin
-        bank_request[8*m+n] = window_request[8*n+m] & ~fill_bank[m];
-      end
+  // Offer stage: bank_request[8*b+q] is port q asking for bank b. The port whose offer
+  // is in flight is left out, because if it accepts now, its entry leaves the window
+  // only at this edge and a second offer would name that entry again.
+  for (b = 0; b < 8; b = b + 1) begin : g_request
+    for (q = 0; q < 8; q = q + 1) begin : g_port
+      assign bank_request[8*b+q] = window_request[8*q+b] & ~offer[8*b+q];
     end
   end
 
@@ -102,29 +108,77 @@ module nse_xbar (
       .clk(group_clk[b / 2]),
       .rst_n(group_rst_n[b / 2]),
       .request(bank_request[8*b +: 8]),
-      .advance(bank_allocated[b]),
+      .advance(bank_advance[b]),
       .grant(bank_grant[8*b +: 8]));
   end
 
-  // port stage: port_grant[8*q+b] is bank b offering port q
+  // word of the oldest entry of the picked port
   always @* begin
-    for (x = 0; x < 8; x = x + 1) begin
-      for (y = 0; y < 8; y = y + 1) begin
-        port_grant[8*x+y] = bank_grant[8*y+x];
+    offer_word = 64'd0;
+    for (w = 0; w < 8; w = w + 1) begin
+      for (z = 0; z < 8; z = z + 1) begin
+        offer_word[8*w +: 8] = offer_word[8*w +: 8] | ({8{bank_grant[8*w+z]}} & window_word[64*z+8*w +: 8]);
       end
     end
   end
 
+  // A bank keeps an offer until its port accepts it and only then picks again, so its
+  // pointer moves past a port exactly once per accepted offer. A fill beat clears the
+  // offer's valid bit for the cycle in which it takes the bank address register, and
+  // the offer stays.
+  for (b = 0; b < 8; b = b + 1) begin : g_offer
+    reg [7:0] offered_port;
+
+    assign bank_hold[b] = |offer[8*b +: 8] & ~bank_allocated[b];
+    assign bank_advance[b] = ~bank_hold[b] & |bank_request[8*b +: 8];
+    assign offer_next[8*b +: 8] = bank_hold[b] ? offer[8*b +: 8] : bank_grant[8*b +: 8];
+    assign stage_word_next[8*b +: 8] = bank_hold[b] ? stage_word[8*b +: 8] : offer_word[8*b +: 8];
+
+    always @(posedge group_clk[b / 2]) begin
+      if (!group_rst_n[b / 2]) begin
+        offered_port <= 8'd0;
+      end else begin
+        offered_port <= offer_next[8*b +: 8];
+      end
+    end
+
+    assign offer[8*b +: 8] = offered_port;
+
+    always @(posedge group_clk[b / 2]) begin
+      if (!group_rst_n[b / 2]) begin
+        stage_valid[b] <= 1'b0;
+      end else begin
+        stage_valid[b] <= |offer_next[8*b +: 8] & ~fill_bank[b];
+      end
+    end
+
+    always @(posedge group_clk[b / 2]) begin
+      stage_word[8*b +: 8] <= stage_word_next[8*b +: 8];
+    end
+  end
+
+  // Acceptance stage: port_offer[8*q+b] is bank b offering port q. A port picks the
+  // first offer in its round-robin order and takes it unless a fill holds that bank,
+  // so its pointer moves only past a bank that it took.
+  for (q = 0; q < 8; q = q + 1) begin : g_offered
+    for (b = 0; b < 8; b = b + 1) begin : g_bank
+      assign port_offer[8*q+b] = offer[8*b+q];
+      assign port_visible[8*q+b] = stage_valid[b];
+    end
+  end
+
   for (q = 0; q < 8; q = q + 1) begin : g_port_arbiter
+    assign accept[8*q +: 8] = port_choice[8*q +: 8] & port_visible[8*q +: 8];
+
     nse_xbar_arbiter u_arbiter (
       .clk(group_clk[3 - q / 2]),
       .rst_n(group_rst_n[3 - q / 2]),
-      .request(port_grant[8*q +: 8]),
-      .advance(|port_grant[8*q +: 8]),
-      .grant(accept[8*q +: 8]));
+      .request(port_offer[8*q +: 8]),
+      .advance(|accept[8*q +: 8]),
+      .grant(port_choice[8*q +: 8]));
   end
 
-  // allocation result per bank
+  // acceptance per bank
   always @* begin
     for (u = 0; u < 8; u = u + 1) begin
       for (v = 0; v < 8; v = v + 1) begin
@@ -141,37 +195,17 @@ module nse_xbar (
     assign port_accepted[q] = |accept[8*q +: 8];
   end
 
-  always @* begin
-    gather_word = 64'd0;
-    for (w = 0; w < 8; w = w + 1) begin
-      for (z = 0; z < 8; z = z + 1) begin
-        gather_word[8*w +: 8] = gather_word[8*w +: 8] | ({8{bank_accept[8*w+z]}} & window_word[64*z+8*w +: 8]);
-      end
-    end
-  end
-
-  // Request stage at the middle of the band. Every bank has one, so the request
-  // latency is the same for all banks, and the fill write is delayed to match.
-  for (b = 0; b < 8; b = b + 1) begin : g_stage
-    always @(posedge group_clk[b / 2]) begin
-      if (!group_rst_n[b / 2]) begin
-        stage_valid[b] <= 1'b0;
-      end else begin
-        stage_valid[b] <= bank_allocated[b];
-      end
-    end
-
-    always @(posedge group_clk[b / 2]) begin
-      stage_word[8*b +: 8] <= gather_word[8*b +: 8];
-    end
-  end
-
-  // conflict flag
+  // A port conflicts when it held a request with no offer in flight in the cycle
+  // before and accepts nothing now.
   always @(posedge group_clk[1]) begin
     if (!group_rst_n[1]) begin
+      waiting <= 8'd0;
       conflict_cycle <= 1'b0;
     end else begin
-      conflict_cycle <= |(occupied & ~port_accepted);
+      for (p = 0; p < 8; p = p + 1) begin
+        waiting[p] <= |(window_request[8*p +: 8] & ~port_offer[8*p +: 8]);
+      end
+      conflict_cycle <= |(waiting & ~port_accepted);
     end
   end
 
@@ -220,6 +254,44 @@ module nse_xbar (
       .gret_valid(gret_valid[q]),
       .gret_tag(gret_tag[7*q +: 7]),
       .gret_value(gret_value[64*q +: 64]));
+  end
+
+  // Checks start after four reset cycles in a row. The reset register itself starts
+  // unknown in simulation and may read high before the reset reaches it.
+  reg [3:0] reset_run = 4'd0;
+
+  always @(posedge group_clk[0]) begin
+    if (!group_rst_n[0]) begin
+      reset_run <= {reset_run[2:0], 1'b1};
+    end else begin
+      reset_run <= {4{reset_run[3]}};
+    end
+  end
+
+  // An offer in flight still has its entry, the word registered with it is the
+  // oldest entry's word when it is accepted, and a bank never offers again the port
+  // whose offer it has just had accepted.
+  always @(posedge group_clk[0]) begin
+    if (group_rst_n[0] && reset_run[3]) begin
+      assert ((port_offer & ~window_request) == 64'd0);
+      assert ((bank_accept & bank_grant) == 64'd0);
+      assert ((accept & ~port_offer) == 64'd0);
+      for (c = 0; c < 8; c = c + 1) begin
+        assert ((accept[8*c +: 8] & (accept[8*c +: 8] - 8'd1)) == 8'd0);
+      end
+    end
+  end
+
+  for (b = 0; b < 8; b = b + 1) begin : g_check
+    always @(posedge group_clk[0]) begin
+      if (group_rst_n[0] && reset_run[3]) begin
+        assert ((offer[8*b +: 8] & (offer[8*b +: 8] - 8'd1)) == 8'd0);
+        assert (!stage_valid[b] || (offer[8*b +: 8] != 8'd0));
+        for (d = 0; d < 8; d = d + 1) begin
+          assert (!bank_accept[8*b+d] || (stage_word[8*b +: 8] == window_word[64*d+8*b +: 8]));
+        end
+      end
+    end
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Flat eight-way round-robin arbiter. The register marks the requesters above the
 // last winner, and the lowest request among them wins, else the lowest request of
-// all. The mark moves only when advance is high, so a bank whose grant was refused
-// keeps offering the same port first.
+// all. The mark moves only when advance is high, which the caller raises when it
+// uses the grant.
 module nse_xbar_arbiter (
   input clk,
   input rst_n,

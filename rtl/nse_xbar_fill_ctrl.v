@@ -1,10 +1,10 @@
 // Fill control beside the north fill pins. A beat in the fill register loads the
 // bank address registers two cycles later at the fill pointer, word 0 in the even
 // bank of the pointer's pair and word 1 in the odd bank above it. Its two banks are
-// held from the allocator in the cycle the beat sits in the register, because a
-// gather granted then reaches the bank address register in that same later cycle.
-// The pair is decoded from the next pointer into its own register, because the hold
-// mask starts the allocation path.
+// marked in the cycle the beat sits in the register, so that the offers loaded at
+// the next edge stay hidden from the ports in the cycle in which the fill takes the
+// bank address registers. The pair is decoded from the next pointer into its own
+// register, because the mark is applied at the end of the offer path.
 module nse_xbar_fill_ctrl (
   input clk,
   input rst_n,

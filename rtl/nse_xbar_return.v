@@ -1,6 +1,7 @@
-// Return path of one gather port, placed beside its lane. The issue record of a
-// granted entry follows the request stage and the bank read by one register each,
-// then selects that bank's output bus into the return register that drives gret.
+// Return path of one gather port, placed beside its lane. The issue record of an
+// accepted entry is loaded with the bank address register, follows the bank read by
+// one register, then selects that bank's output bus into the return register that
+// drives gret.
 module nse_xbar_return (
   input clk,
   input rst_n,
@@ -12,9 +13,6 @@ module nse_xbar_return (
   output reg [6:0] gret_tag,
   output reg [63:0] gret_value);
 
-  reg stage_valid;
-  reg [7:0] stage_bank;
-  reg [6:0] stage_tag;
   reg read_valid;
   reg [7:0] read_bank;
   reg [6:0] read_tag;
@@ -22,32 +20,18 @@ module nse_xbar_return (
 
   integer b;
 
-  // record during the bank address register
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= issue_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    stage_bank <= issue_bank;
-    stage_tag <= issue_tag;
-  end
-
   // record beside the lane during the bank read
   always @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= stage_valid;
+      read_valid <= issue_valid;
     end
   end
 
   always @(posedge clk) begin
-    read_bank <= stage_bank;
-    read_tag <= stage_tag;
+    read_bank <= issue_bank;
+    read_tag <= issue_tag;
   end
 
   // return mux
@@ -74,7 +58,7 @@ module nse_xbar_return (
 
   // Checks start after four reset cycles in a row. The reset register itself starts
   // unknown in simulation and may read high before the reset reaches it, and four
-  // cycles clear the window and the three issue records behind it.
+  // cycles clear the window and the two issue records behind it.
   reg [3:0] reset_run = 4'd0;
 
   always @(posedge clk) begin

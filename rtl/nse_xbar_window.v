@@ -1,9 +1,9 @@
 // Request window of one gather port at the top. Entries sit in unordered slots, and
 // an age bit per pair of slots records which of the two was written first, so the
-// oldest entry for a bank is found from flops alone and a granted entry leaves by
+// oldest entry for a bank is found from flops alone and an accepted entry leaves by
 // clearing its slot. The per-bank request vector is kept in its own register and
-// updated from the grant, so the allocator starts from flops and the window update
-// after the accept is one mux deep.
+// updated from the acceptance, so the offer stage starts from flops and the window
+// update after the accept is one mux deep.
 module nse_xbar_window (
   input clk,
   input rst_n,
@@ -12,7 +12,6 @@ module nse_xbar_window (
   input [6:0] write_tag,
   output reg [7:0] bank_request,
   output reg [63:0] bank_word,
-  output occupied,
   input [7:0] accept,
   output reg issue_valid,
   output reg [7:0] issue_bank,
@@ -85,8 +84,6 @@ module nse_xbar_window (
     end
   end
 
-  assign occupied = |bank_request;
-
   // age order: older[8*i+j] is slot j written before slot i
   for (i = 0; i < 8; i = i + 1) begin : g_older
     for (j = 0; j < 8; j = j + 1) begin : g_pair
@@ -123,7 +120,7 @@ module nse_xbar_window (
     assign multiple[b] = |(column[8*b +: 8] & ~oldest[8*b +: 8]);
   end
 
-  // word of the oldest entry for each bank, ready before the grants settle
+  // word of the oldest entry for each bank, ready before the bank picks settle
   always @* begin
     bank_word = 64'd0;
     for (k = 0; k < 64; k = k + 1) begin
@@ -168,7 +165,7 @@ module nse_xbar_window (
     end
   end
 
-  // A grant for bank b removes its oldest entry, so the bank stays requested only when
+  // An accept for bank b removes its oldest entry, so the bank stays requested only when
   // a second entry names it or a new one arrives.
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -178,7 +175,7 @@ module nse_xbar_window (
     end
   end
 
-  // credit and issue record of the granted entry
+  // credit and issue record of the accepted entry
   always @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
