@@ -104,8 +104,9 @@ Reg   Name            Access  Domain  Reset       Meaning
                                                   pointer
 2     ``FILL_PTR``    RO      core    0           next offset that fill writes (even)
 3     ``FILL_BEATS``  RO      core    0           fill beats accepted, wraps at 2^32
-4     ``CONFLICTS``   RO      core    0           cycles in which some window held a
-                                                  request and got no grant
+4     ``CONFLICTS``   RO      core    0           cycles in which some window took no
+                                                  offer, though it held a request with
+                                                  no offer in flight a cycle earlier
 5     ``SCRATCH``     RW      ring    0           no function
 ====  ==============  ======  ======  ==========  ======================================
 

@@ -146,20 +146,46 @@ consecutive banks.
 
 Each of the eight gather ports (two per lane) has an 8-entry request window at the
 top. A lane never sends more than it has credits for, so a window never overflows.
-Each cycle a separable allocator matches windows to banks. Every bank picks one port
-round-robin among those whose window holds a request for it, taking that port's
-oldest such entry. Every port then accepts one grant round-robin. A port can
-therefore issue out of order inside its window, which keeps all eight banks busy when
-the lanes drift out of step. A bank's pointer moves past the port it granted only when
-that grant is accepted, and a port's pointer moves past the bank it accepted (the iSLIP
-rule), so no port or bank starves. A granted entry leaves the window and returns a credit
-to its lane.
+A separable allocator matches windows to banks in two pipelined stages, so that no
+cycle holds both arbiters. In the first, every bank picks one port round-robin among
+those whose window holds a request for it and registers an offer of that port's
+oldest entry for the bank, with the entry's word. In the next cycle every port takes
+the first of its offers in its own round-robin order. A port can therefore issue out
+of order inside its window, which keeps all eight banks busy when the lanes drift out
+of step. An accepted entry leaves the window and returns a credit to its lane.
+
+A bank keeps an offer that its port did not take and makes no other offer until the
+port takes it. The bank then picks again, with its pointer just past that port. In the
+cycle in which an offer is taken, its entry is still in the window, so the bank leaves
+that port out of its next pick. Otherwise it could offer the same entry a second time,
+or the port's next entry with the word of the first. A port with several entries for
+one bank is therefore served by that bank at most every other cycle, while other ports
+can use the bank in between. A port's pointer moves only past a bank whose offer it
+took.
+
+For example, ports 0 and 3 both hold an entry for bank 5 in cycle t, and bank 5's
+pointer favours port 3. Bank 5 offers port 3's entry at the end of t. In t + 1 port 3
+also has an offer from bank 2, which comes first in its order, so it takes bank 2 and
+bank 5 keeps its offer. In t + 2 port 3 takes bank 5, and bank 5, leaving port 3 out,
+offers port 0's entry, which port 0 takes in t + 3.
+
+No entry waits forever. A port takes the first offer in its order in every cycle in
+which no fill holds that bank, and each offer it takes ahead of a kept offer from
+bank b moves its pointer closer to b, so it takes bank b's offer after at most seven
+others. A bank offers the first requesting port after its pointer, and its pointer
+moves past every port it offers, so a port that keeps asking is offered within eight
+offers. Offers for one bank go to a port's entries oldest first, and a port holds at
+most eight entries. A fill beat hides the offers of its two banks for one cycle
+without moving either pointer, and the fill pointer goes on to the next pair with
+every beat.
 
 The fill stream writes two values a beat to consecutive offsets from a fill pointer.
 The pointer is even, so word 0 of a beat goes to an even bank and word 1 to the odd
-bank above it. A fill write takes its two banks before any gather. ``fill_ready`` is
-high whenever the core is out of reset, so the fill stream is never stalled. A write
-of ``WIN_BASE`` sets the fill pointer to 0. The pointer wraps from 2,046 to 0.
+bank above it. A fill write takes its two banks before any gather. In the cycle in
+which a beat takes the bank address registers, the offers of its two banks are hidden
+from the ports and stay for the next cycle. ``fill_ready`` is high whenever the core
+is out of reset, so the fill stream is never stalled. A write of ``WIN_BASE`` sets the
+fill pointer to 0. The pointer wraps from 2,046 to 0.
 
 The request, credit and return latencies are the same for every lane, port and bank.
 A wire stage added to the longest path of a kind is added to every path of that kind.
@@ -170,9 +196,9 @@ value would be lost.
 Cycle  Event, with no bank conflict
 =====  ==========================================================================
 0      The lane's issue register drives the request
-1      Top window register
-2      Allocation result register at the middle of the band
-3      Bank address register beside the bank
+1      Top window register; every bank picks a port
+2      Offer register at the middle of the band; every port takes one offer
+3      Bank address register beside the bank; issue record of the taken entry
 4      Bank read
 5      Top return register beside the lane drives ``gret``
 6      Lane return register
@@ -185,10 +211,14 @@ Cycle  Event, with no bank conflict
 The top takes exactly 5 cycles from a request on ``greq`` to its return on ``gret``
 when no other request or fill meets it on its bank. The lane takes exactly 5 from
 ``gret`` to ``tup_`` with no output back-pressure. That is 10 cycles from issue to port
-against the limit of 11. One of the two spare cycles went to a wire stage after the
-allocator, because the allocation logic and the 110 ps wire from the middle of the band
-to a far bank do not fit in one cycle at SS. After issue, a gather with no bank conflict
-and no back-pressure meets no queue, so it takes the same 10 cycles in traffic.
+against the limit of 11. One of the two spare cycles went to the wire stage between
+the offer register at the middle of the band and the bank address register, because the
+110 ps wire to a far bank does not fit in one cycle with the allocation logic at SS. The
+ports take their offers in that same cycle, so the two-stage allocator adds no cycle.
+The bank reads every offered word, before it is known whether the offer was taken, and
+only a taken offer has an issue record in the return path. An offer that is not taken
+costs one bank read and nothing else. After issue, a gather with no bank conflict and
+no back-pressure meets no queue, so it takes the same 10 cycles in traffic.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -208,18 +238,26 @@ Ordering rules from the protocol models
 
 The gather protocol (ports, credit windows, allocator, banks, returns, ROB commit and
 fill writes) was model-checked in Murphi before the crossbar and ROB were written
-(``make model``). The message-level model and the cycle-level model check that a bank
-is granted once a cycle, that a return goes only to a waiting entry, that credits are
-conserved and no window overflows, that each value is its own word's value, that
-tuples leave in list order, and that every ROB can always drain. Both run at the
+(``make model``), and the cycle-level model again for the two-stage allocator. The
+message-level model and the cycle-level model check that a bank is granted once a
+cycle, that a return goes only to a waiting entry, that credits are conserved and no
+window overflows, that each value is its own word's value, that tuples leave in list
+order, and that every ROB can always drain. Both run at the
 smallest size at which requests collide (two lanes of one port each, two banks,
 windows and credits of two, a ROB of two), because larger models did not finish in
 five minutes. They leave out the second port of a lane, ROBs larger than the credits,
-the request wire delay, fills that change values, and the output register.
+the request wire delay, fills that change values, and the output register. The
+message-level model keeps a one-step allocator, because an offer only delays a grant.
+The cycle-level model takes 77,568 states and about 80 seconds.
 
 The models needed these rules, which the RTL follows:
 
-- A fill beat that takes a bank pair leaves both of its round-robin pointers unchanged.
+- A fill beat that takes a bank pair leaves both of its round-robin pointers unchanged,
+  and the offers of the pair wait for the next cycle.
+- A bank leaves out of its next pick the port whose offer is taken in the same cycle.
+  Without this the cycle model finds an offer whose entry has already left the window,
+  and the RTL asserts that every offer in flight still has its entry and that the word
+  registered with an offer is that entry's word when the port takes it.
 - An entry freed by a head read in cycle h can be allocated again from cycle h + 1, so
   a metadata macro never reads and writes one address in one cycle.
 - The head uses the ready bits as they stand at the start of the cycle, with no bypass.
@@ -232,7 +270,7 @@ writes a group only when the whole group fits, and holds L1 to L4 for a cycle
 otherwise. With ``DELTAS`` of 3 to 5 the model keeps two gathers a cycle on the
 sustained workload. With ``DELTAS = 6`` a group fits only when the queue holds 2 or
 fewer, the decoder then delivers exactly two a cycle with no margin, and every short
-group at a row end costs an issue slot (7769 tuples per 1,000 cycles in the model).
+group at a row end costs an issue slot (7845 tuples per 1,000 cycles in the model).
 Writing as many entries as fit and keeping the rest would remove the limit. The design
 uses ``DELTAS = 4``, so the limit is listed as a known weakness and not fixed.
 

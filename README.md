@@ -158,7 +158,12 @@ Open, in the order the next work takes them (each with its figure in
 - Setup at SS, -74.6 ps between register groups in the allocator: group 1's tree
   came out 24 to 30 ps earlier than the others once routed, where the global route's
   estimate had them within 17 ps, and the groups share only the `clk` port's first
-  buffer, so the 5% derate falls on almost the whole of both clock paths.
+  buffer, so the 5% derate falls on almost the whole of both clock paths. With the
+  derate alone, the allocator's 909 ps of data did not fit. The RTL now allocates in
+  an offer stage and an acceptance stage, so no path runs from the window requests
+  through both arbiters, and greq to gret stays 5 cycles. A quick Yosys mapping of the
+  crossbar alone (ASAP7 RVT SS, no sizing or wires) puts its worst register path at
+  848 ps against 1161 ps before. This is not yet in a routed run.
 - Capture hold on the descriptor skid registers fed by the `desc` ports (-32.8 ps at
   SS, 75 endpoints), which the repair skips for want of functional setup slack; func
   and shift hold at FF (-4.5 and -5.1 ps).
