@@ -83,13 +83,13 @@
       "+test=workload",
       "+test=latency",
       "+test=banks",
+      "+test=fairness",
       "+test=backpressure",
       "+test=fill",
       "+test=malformed",
       "+test=ring",
       "+test=resets",
-      "+test=random +seed=1 +seeds=2",
-      "+test=random +seed=3 +seeds=2",
+      "+test=random +seed=1 +seeds=4",
       "+test=capture",
       "+test=counters"
     ]

@@ -77,3 +77,43 @@ with ``signoff run signoff/nse_lane.toml --only mutants``::
 That is up from 28 of 30 and 15 of 20 in the whole sign-off run of the routed
 partition. The three survivors sit in the snapshot handshake and only let a
 snapshot read be fresher than the specification requires.
+
+Allocator fairness
+------------------
+
+The two-stage allocator left a survivor at ``rtl/nse_xbar.v:133``, the request term
+of a bank's pointer advance (``bank_advance``). Stuck at 0, that bank's pointer never
+moves, so the bank always serves its lowest requesting port first and one lane takes
+the whole bank while the others wait. Stuck at 1, the pointer goes back to port 0 in
+every cycle in which the bank has no request, so each burst after an idle cycle starts
+at port 0 again. Each mutant changes one bank only. Every value still arrives, and no
+run checked the order or the wait of ports that compete for a bank.
+
+``+test=fairness`` checks both. A bank picks among eight ports round-robin, so a port
+that keeps asking is offered within eight offers. When every port asks for one bank
+alone, each offer is taken in the next cycle, so a lane's first tuple may come at most
+7 cycles after an uncontended one, and a lane with tuples left emits one at least
+every 8 cycles. The run holds all eight ports to this on each bank in turn (64
+neighbors a lane). It then sends 96 bursts, 12 a bank, of one gather from each of two
+to four lanes, with the bank idle between bursts. Each burst must be served in port
+order from the port after the one that bank offered last, which the tuple times show
+exactly. A bank needs at least two gathers that are due out of plain port order, or a
+pointer that went back to port 0 would pass. The run takes 12.7 us of simulated time.
+To stay within twelve runs, the two random runs were folded into one of seeds 1 to 4,
+which checks the same 49,445 tuples.
+
+A first version contested only two banks and missed both mutants, because each one
+sits on a single bank. Draws of ``--only lock,design,mutants`` (3 threads):
+
+=========================  ===========  ============  ============================
+Bench                      All modules  Control       Survivors
+=========================  ===========  ============  ============================
+Fairness on two banks      30 of 30     17 of 20      100, 106 (the advance term
+                                                      stuck at 0 and at 1), 111
+Fairness on every bank     30 of 30     19 of 20      111
+=========================  ===========  ============  ============================
+
+Mutants 100 and 106 are now caught by ``+test=fairness``, and the first draw shows
+that no other run catches them. On a copy of the RTL with one bank's advance term stuck
+at 0 or at 1, the run fails in each of the sixteen cases. Survivor 111 is the snapshot
+copy described above as survivor 109 and stays listed.

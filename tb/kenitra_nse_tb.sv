@@ -447,6 +447,7 @@ module kenitra_nse_tb;
       "workload": test_workload();
       "latency": test_latency();
       "banks": test_banks();
+      "fairness": test_fairness();
       "backpressure": test_backpressure();
       "fill": test_fill();
       "malformed": test_malformed();

@@ -220,6 +220,154 @@
     check_counters();
   endtask
 
+  // Ports competing for one bank. A bank picks among eight ports round-robin, so a port
+  // that keeps asking is offered within eight offers. With every port asking for that
+  // bank alone, each offer is taken in the next cycle and the bank offers once a cycle.
+  localparam int OFFER_BOUND = 8;
+  localparam int BURSTS = 96;
+
+  task automatic start_lanes_together();
+    decode_all();
+    @(posedge clk);
+    for (int k = 0; k < lane_count; k++)
+      desc_limit[k] = desc_count[k];
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < lane_count; k++)
+      nbr_limit[k] = nbr_count[k];
+  endtask
+
+  task automatic test_fairness();
+    int first_tuple [LANES];
+    int first_word;
+    int longest;
+    int last_port [8];
+    int out_of_order [8];
+    minimum_checked = 2000;
+    bring_up();
+    load_window(random32(), 1024);
+
+    // Sustained contest of all eight ports, on each bank in turn
+    longest = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      rewind_lanes();
+      for (int k = 0; k < lane_count; k++) begin
+        first_tuple[k] = expect_count[k];
+        gen_bank_rows(k, 1, bank, 64);
+      end
+      start_lanes_together();
+      drain(3000);
+      first_word = nbr_time[0][0];
+      for (int k = 0; k < lane_count; k++) begin
+        int wait_cycles;
+        if (nbr_time[k][0] != first_word)
+          fail($sformatf("fairness: lane %0d started in cycle %0d, lane 0 in %0d", k,
+                         nbr_time[k][0], first_word));
+        wait_cycles = got_time[k][first_tuple[k] % TUPLES] - first_word - (IDLE_DEPTH + 10);
+        if (wait_cycles >= OFFER_BOUND)
+          fail($sformatf("fairness: lane %0d waited %0d cycles on bank %0d for its first tuple, at most %0d since a port is offered within %0d offers",
+                         k, wait_cycles, bank, OFFER_BOUND - 1, OFFER_BOUND));
+        for (int i = first_tuple[k] + 1; i < expect_count[k]; i++) begin
+          int gap;
+          gap = got_time[k][i % TUPLES] - got_time[k][(i - 1) % TUPLES];
+          if (gap > longest)
+            longest = gap;
+          if (gap > OFFER_BOUND)
+            fail($sformatf("fairness: lane %0d tuple %0d came %0d cycles after the one before on bank %0d, at most %0d since a port is offered within %0d offers",
+                           k, i, gap, bank, OFFER_BOUND, OFFER_BOUND));
+        end
+      end
+    end
+    $display("fairness: eight ports on each bank, longest gap %0d cycles", longest);
+
+    // Bursts of one gather from each of two to four lanes, issued in one cycle, with
+    // the bank idle between bursts. The pointer stays just past the port offered last,
+    // so a burst is served in port order from there, whatever the idle time.
+    for (int bank = 0; bank < 8; bank++) begin
+      last_port[bank] = -1;
+      out_of_order[bank] = 0;
+    end
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      bit active [LANES];
+      int port [LANES];
+      int served [LANES];
+      int expected [LANES];
+      int lowest_first [LANES];
+      int bank;
+      int members;
+      int latest;
+      bank = burst % 8;
+      do begin
+        members = 0;
+        for (int k = 0; k < lane_count; k++) begin
+          active[k] = chance(60);
+          members += int'(active[k]);
+        end
+      end while (members < 2);
+
+      // ROB entry n of a lane goes on port n[0]
+      rewind_lanes();
+      for (int k = 0; k < lane_count; k++) begin
+        first_tuple[k] = expect_count[k];
+        port[k] = 2 * k + (expect_count[k] - got_base[k]) % 2;
+        if (active[k])
+          gen_row(k, 1, win_base + 32'(8 * random_range(0, 255) + bank), DELTA_ONE, 1'b1);
+      end
+      start_lanes_together();
+      drain(500);
+
+      // Cycles waited, then the order from the last pointer
+      first_word = -1;
+      for (int k = 0; k < lane_count; k++)
+        if (active[k]) begin
+          if (first_word < 0)
+            first_word = nbr_time[k][0];
+          if (nbr_time[k][0] != first_word)
+            fail($sformatf("fairness: burst %0d, lane %0d started in cycle %0d, not %0d", burst, k,
+                           nbr_time[k][0], first_word));
+          served[k] = got_time[k][first_tuple[k] % TUPLES] - first_word - (IDLE_DEPTH + 10);
+          if (served[k] >= OFFER_BOUND)
+            fail($sformatf("fairness: burst %0d, lane %0d waited %0d cycles on bank %0d, at most %0d since a port is offered within %0d offers",
+                           burst, k, served[k], bank, OFFER_BOUND - 1, OFFER_BOUND));
+        end
+      if (last_port[bank] < 0)
+        for (int k = 0; k < lane_count; k++)
+          if (active[k] && served[k] == 0)
+            last_port[bank] = (port[k] + 7) % 8;
+      for (int k = 0; k < lane_count; k++) begin
+        expected[k] = 0;
+        lowest_first[k] = 0;
+        for (int j = 0; j < lane_count; j++)
+          if (active[j] && j != k) begin
+            if ((port[j] - last_port[bank] + 7) % 8 < (port[k] - last_port[bank] + 7) % 8)
+              expected[k]++;
+            if (port[j] < port[k])
+              lowest_first[k]++;
+          end
+      end
+      latest = -1;
+      for (int k = 0; k < lane_count; k++)
+        if (active[k]) begin
+          if (served[k] != expected[k])
+            fail($sformatf("fairness: burst %0d, lane %0d (port %0d) served after %0d other offers on bank %0d, round-robin from the port after %0d gives %0d",
+                           burst, k, port[k], served[k], bank, last_port[bank], expected[k]));
+          if (expected[k] != lowest_first[k])
+            out_of_order[bank]++;
+          if (latest < 0 || served[k] > served[latest])
+            latest = k;
+        end
+      last_port[bank] = port[latest];
+    end
+
+    // Without these a pointer that fell back to port 0 when idle would pass
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("fairness: %0d bursts on bank %0d, %0d gathers served out of port order",
+               BURSTS / 8, bank, out_of_order[bank]);
+      if (out_of_order[bank] < 2)
+        fail($sformatf("fairness: only %0d gathers on bank %0d were due out of port order, at least 2 needed",
+                       out_of_order[bank], bank));
+    end
+  endtask
+
   // Output back-pressure, a full reorder buffer and full request windows
   task automatic test_backpressure();
     logic [31:0] status;
