@@ -42,7 +42,6 @@ module nse_xbar (
   wire [63:0] offer;
   wire [63:0] offer_next;
   wire [63:0] stage_word_next;
-  wire [63:0] port_choice;
   wire [7:0] port_accepted;
   wire [7:0] fill_bank;
   wire [7:0] fill_write;
@@ -52,9 +51,10 @@ module nse_xbar (
   reg [63:0] offer_word;
   wire [63:0] bank_request;
   wire [63:0] port_offer;
+  wire [63:0] visible;
   wire [63:0] port_visible;
   reg [63:0] bank_accept;
-  reg [7:0] stage_valid;
+  wire [7:0] stage_valid;
   reg [63:0] stage_word;
   reg [7:0] waiting;
 
@@ -108,6 +108,7 @@ module nse_xbar (
       .clk(group_clk[b / 2]),
       .rst_n(group_rst_n[b / 2]),
       .request(bank_request[8*b +: 8]),
+      .eligible(bank_request[8*b +: 8]),
       .advance(bank_advance[b]),
       .grant(bank_grant[8*b +: 8]));
   end
@@ -123,11 +124,13 @@ module nse_xbar (
   end
 
   // A bank keeps an offer until its port accepts it and only then picks again, so its
-  // pointer moves past a port exactly once per accepted offer. A fill beat clears the
-  // offer's valid bit for the cycle in which it takes the bank address register, and
-  // the offer stays.
+  // pointer moves past a port exactly once per accepted offer. A fill beat hides the
+  // offer from its port for the cycle in which it takes the bank address register,
+  // and the offer stays. The visible copy of the offer is its own register, so that
+  // the ports' acceptance starts from flops.
   for (b = 0; b < 8; b = b + 1) begin : g_offer
     reg [7:0] offered_port;
+    reg [7:0] visible_port;
 
     assign bank_hold[b] = |offer[8*b +: 8] & ~bank_allocated[b];
     assign bank_advance[b] = ~bank_hold[b] & |bank_request[8*b +: 8];
@@ -142,40 +145,42 @@ module nse_xbar (
       end
     end
 
-    assign offer[8*b +: 8] = offered_port;
-
     always @(posedge group_clk[b / 2]) begin
       if (!group_rst_n[b / 2]) begin
-        stage_valid[b] <= 1'b0;
+        visible_port <= 8'd0;
       end else begin
-        stage_valid[b] <= |offer_next[8*b +: 8] & ~fill_bank[b];
+        visible_port <= offer_next[8*b +: 8] & {8{~fill_bank[b]}};
       end
     end
+
+    assign offer[8*b +: 8] = offered_port;
+    assign visible[8*b +: 8] = visible_port;
+    assign stage_valid[b] = |visible_port;
 
     always @(posedge group_clk[b / 2]) begin
       stage_word[8*b +: 8] <= stage_word_next[8*b +: 8];
     end
   end
 
-  // Acceptance stage: port_offer[8*q+b] is bank b offering port q. A port picks the
-  // first offer in its round-robin order and takes it unless a fill holds that bank,
-  // so its pointer moves only past a bank that it took.
+  // Acceptance stage: port_offer[8*q+b] is bank b offering port q. A port takes the
+  // first offer in its round-robin order that no fill hides. When a hidden offer comes
+  // first, its pointer stops on that bank rather than passing it, so a fill delays
+  // that offer by a cycle but never sends the pointer round past it.
   for (q = 0; q < 8; q = q + 1) begin : g_offered
     for (b = 0; b < 8; b = b + 1) begin : g_bank
       assign port_offer[8*q+b] = offer[8*b+q];
-      assign port_visible[8*q+b] = stage_valid[b];
+      assign port_visible[8*q+b] = visible[8*b+q];
     end
   end
 
   for (q = 0; q < 8; q = q + 1) begin : g_port_arbiter
-    assign accept[8*q +: 8] = port_choice[8*q +: 8] & port_visible[8*q +: 8];
-
     nse_xbar_arbiter u_arbiter (
       .clk(group_clk[3 - q / 2]),
       .rst_n(group_rst_n[3 - q / 2]),
       .request(port_offer[8*q +: 8]),
-      .advance(|accept[8*q +: 8]),
-      .grant(port_choice[8*q +: 8]));
+      .eligible(port_visible[8*q +: 8]),
+      .advance(|port_offer[8*q +: 8]),
+      .grant(accept[8*q +: 8]));
   end
 
   // acceptance per bank
@@ -276,6 +281,8 @@ module nse_xbar (
       assert ((port_offer & ~window_request) == 64'd0);
       assert ((bank_accept & bank_grant) == 64'd0);
       assert ((accept & ~port_offer) == 64'd0);
+      assert ((accept & ~port_visible) == 64'd0);
+      assert ((visible & ~offer) == 64'd0);
       for (c = 0; c < 8; c = c + 1) begin
         assert ((accept[8*c +: 8] & (accept[8*c +: 8] - 8'd1)) == 8'd0);
       end
