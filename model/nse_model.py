@@ -354,6 +354,7 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
     head = [0] * LANES
     emitted = [0] * LANES
     output_log = {}
+    retiring = [0] * LANES
     conflict_cycles = 0
     cycle = 0
     limit = 40 * max(totals) + 1000
@@ -371,7 +372,8 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
                 port_windows[2 * lane + port].append((cycle + 2, offset, entry))
 
         # Acceptance on the offer registers: each port takes the first offer in its
-        # round-robin order, which is the oldest entry for that bank in its window
+        # round-robin order, which is the oldest entry for that bank in its window.
+        # The sustained workload runs no fill, so no offer is hidden.
         offered = {}
         for bank, offer in enumerate(offers):
             if offer is not None:
@@ -389,8 +391,9 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
                     break
             accepted.add(bank)
             lane = port // 2
-            models[lane].credit_returns.append((cycle + 3, port % 2))
-            ready[lane][entry] = cycle + 4
+            # credit flag 3 cycles after the take, ready bit set 5 cycles after it
+            models[lane].credit_returns.append((cycle + 2, port % 2))
+            ready[lane][entry] = cycle + 5
         if any(port in waiting and not any(bank in accepted for bank in offered.get(port, []))
                for port in range(2 * LANES)):
             conflict_cycles += 1
@@ -421,7 +424,7 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
                     offers[bank] = (pick, entry)
                     break
 
-        # Misses are ready at allocation
+        # Misses are ready in the cycle after allocation
         for lane in range(LANES):
             taken, requests = issue_log[cycle + 1][lane]
             gathered = {entry for _, _, entry in requests}
@@ -429,7 +432,12 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
             for step in range(taken):
                 entry = (first + step) % ROB_ENTRIES
                 if entry not in gathered:
-                    ready[lane][entry] = cycle
+                    ready[lane][entry] = cycle + 1
+
+        # Entries that the head read in the cycle before count as free from the next cycle
+        for lane in range(LANES):
+            models[lane].rob_used -= retiring[lane]
+            retiring[lane] = 0
 
         # ROB head reads entries whose ready bit was set in an earlier cycle
         for lane in range(LANES):
@@ -441,7 +449,7 @@ def run_cycle_model(lanes, win_base, deltas, stall, admission):
                 del ready[lane][head[lane]]
                 head[lane] = (head[lane] + 1) % ROB_ENTRIES
                 emitted[lane] += 1
-                models[lane].rob_used -= 1
+                retiring[lane] += 1
                 count += 1
             output_log.setdefault(cycle + 2, [0] * LANES)[lane] = count
 

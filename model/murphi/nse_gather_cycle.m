@@ -25,6 +25,7 @@ type
   fill_t: 0..WINDOW;
   stage_t: 0..1;
   cstage_t: 0..CREDIT_STAGES-1;
+  hide_t: 0..(1 << BANKS) - 1;
 
   entry_state_t: enum { FREE, WAITING, READY };
 
@@ -67,6 +68,12 @@ function stages(bank: bank_t): stage_t;
 begin
   if bank = 0 then return BANK0_STAGES - 1; end;
   return BANK1_STAGES - 1;
+end;
+
+-- A fill beat hides the offers of the banks whose bit is set in hide
+function hidden(hide: hide_t; bank: bank_t): boolean;
+begin
+  return ((hide >> bank) & 1) = 1;
 end;
 
 procedure empty(var flight: flight_t);
@@ -121,7 +128,7 @@ begin
   end;
 end;
 
-ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolean do
+ruleset choice0: choice_t; choice1: choice_t; hide: hide_t; tuple_ready: boolean do
   rule "cycle"
   var next_rob: array [lane_t] of array [entry_t] of rob_entry_t;
       next_head: array [lane_t] of entry_t;
@@ -136,6 +143,7 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
       written: array [lane_t] of boolean; written_entry: array [lane_t] of entry_t;
       entry: entry_t; lane: lane_t; bank: bank_t; slot: fill_t;
       accepted: array [bank_t] of boolean; found: boolean;
+      first: 0..BANKS; take: 0..BANKS;
       returns: array [lane_t] of 0..BANKS;
   begin
     next_rob := rob;
@@ -214,25 +222,34 @@ ruleset choice0: choice_t; choice1: choice_t; fill: boolean; tuple_ready: boolea
     end;
 
     -- Acceptance on the offer registers. Each port takes the first offer in its
-    -- round-robin order, unless a fill beat holds that bank in this cycle.
+    -- round-robin order that no fill beat hides. Its pointer goes just past its
+    -- first offer, or onto it when that offer is hidden.
     for b: bank_t do accepted[b] := false; end;
     for l: lane_t do
-      found := false;
+      first := BANKS;
+      take := BANKS;
       for step: bank_t do
         bank := (port_pointer[l] + step) % BANKS;
-        if !found & offer[bank].valid then
+        if offer[bank].valid then
           if offer[bank].lane = l then
-            found := true;
-            if !fill then
-              assert !accepted[bank] "bank accepted twice";
-              accepted[bank] := true;
-              slot := oldest_for(next_window[l], bank);
-              next_path[bank][0] := offer[bank];
-              remove(next_window[l], slot);
-              credit_pipe[l][0] := true;
-              port_pointer[l] := (bank + 1) % BANKS;
-            end;
+            if first = BANKS then first := bank; end;
+            if take = BANKS & !hidden(hide, bank) then take := bank; end;
           end;
+        end;
+      end;
+      if take < BANKS then
+        assert !accepted[take] "bank accepted twice";
+        accepted[take] := true;
+        slot := oldest_for(next_window[l], take);
+        next_path[take][0] := offer[take];
+        remove(next_window[l], slot);
+        credit_pipe[l][0] := true;
+      end;
+      if first < BANKS then
+        if hidden(hide, first) then
+          port_pointer[l] := first;
+        else
+          port_pointer[l] := (first + 1) % BANKS;
         end;
       end;
     end;
