@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements
-and the plan, and a second set of cases came from a later reading of the plan. Each
+and the plan, and a second set of cases came from a later reading of the plan. The
+two-stage allocator had its own design review. Each
 row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. A test named here is a run of the top-level bench
 (``tb/kenitra_nse_tb.sv``, selected by ``+test=NAME``) unless it says otherwise. Rows
@@ -163,3 +164,69 @@ Second review
      - ``capture``, which starts test mode by this rule and checks that the readies
        rise exactly at the fifth capture pulse; the shift simulation, which starts
        test mode the same way.
+
+Two-stage allocator
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A fill beat in every cycle hides bank 1's kept offer of port 0's entry E each
+       time bank 1 comes first in port 0's order, while lane 0 sends port 0 requests
+       for banks 2, 4, 6 and 0. If the port takes the first visible offer and its
+       pointer passes the bank taken, E waits until lane 0's ROB fills, about 130
+       cycles. The plan's bound of seven other offers does not hold.
+     - Medium
+     - A port whose first offer is hidden takes its next visible offer, and its
+       pointer stops on the hidden offer's bank. A kept offer is taken within 8 cycles
+       with no fill and within 16 with a beat in every cycle. The one-cycle allocator
+       before it had the fault, and the first two-stage RTL took nothing in such a
+       cycle.
+     - The cycle-level Murphi model with fills that hide either bank or both (no
+       error). No bench run holds a port to the bound with fills yet.
+   * - A2
+     - Port 0's request B for bank 5 meets nothing on its bank but reaches ``gret``
+       after 6 cycles, because port 0 takes an offer from bank 2 first. Two entries of
+       one port for one bank sent in consecutive cycles take 5 and 6 cycles.
+     - Medium
+     - The specification gives the exact condition for 5 cycles from ``greq`` to
+       ``gret`` and for 10 from issue to ``tup_``, and one more cycle for each cycle of
+       waiting.
+     - ``latency``, on isolated rows (10 cycles).
+   * - A3
+     - Rows 6 to 10 of the cycle table mixed the cycle of a write with the cycle of an
+       output (the output register in row 9, its tuple on ``tup_`` in row 10), unlike
+       rows 1 to 5, which name each register in the cycle its output is valid.
+     - Low
+     - The convention is stated with the table and every row follows it.
+     - ``latency`` (10 cycles from issue to ``tup_``).
+   * - A4
+     - No cycle holds both arbiters in series only if a bank leaves the port of its
+       current offer out of every pick, but the plan stated the exclusion for the
+       cycle of a take.
+     - Low
+     - The RTL already left that port out of every pick, and the specification now
+       says so. The pick is used only when the offer is taken or there is none, so
+       both readings behave alike, and this one keeps the take out of the pick.
+     - RTL assertions in ``nse_xbar``, and the cycle-level model, which finds an offer
+       without its entry when the exclusion is removed.
+   * - A5
+     - The cycle of ``gcredit`` and the length of the credit loop were not stated.
+     - Low
+     - ``gcredit`` in cycle 3, the next request on ``greq`` in cycle 6 at the
+       earliest, so a port that sends every cycle keeps 6 of its 8 credits in flight.
+     - ``workload`` (8000 tuples per 1,000 cycles) and the window's assertion that no
+       request meets a full window.
+   * - A6
+     - ``DELTAS`` could be 3 to 6, but the model gives 7845 tuples per 1,000 cycles at
+       6, and the range is accepted only with the same throughput.
+     - Low
+     - The range is 3 to 5.
+     - ``model/nse_model.py sustained --deltas N``: 8000 for 3, 4 and 5, 7871 for 6.

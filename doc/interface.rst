@@ -81,9 +81,11 @@ Port                  Dir   Bits   Meaning
 ``scan_en``           in    1      the registered scan enable of ``nse_test_ctrl``
 ====================  ====  =====  ===========================================
 
-A gather port carries at most one request and one return a cycle. A return comes
-exactly 5 cycles after its request when no other request or fill meets it on its bank,
-and later otherwise. Returns of one port can come in any order.
+A gather port carries at most one request and one return a cycle. A return comes 5
+cycles after its request at the earliest. It comes exactly 5 cycles after it when, until
+the request is served, no other request for its bank and no other request of its port
+is waiting at the top, and no fill beat takes its bank. Returns of one port can come in
+any order.
 
 Configuration registers
 -----------------------

@@ -61,9 +61,9 @@ Lane pipeline
 -------------
 
 ``DELTAS`` is the number of varints the decoder takes per cycle. It is set by its
-default in ``nse_lane`` (range 3 to 6). Throughput does not depend on it from 3 to 5,
-because the decoder runs ahead of the two gathers a cycle that the lane can issue (see
-the ordering rules below for 6).
+default in ``nse_lane`` (range 3 to 5). Throughput does not depend on it in that range,
+because the decoder runs ahead of the two gathers a cycle that the lane can issue. At 6
+the gather queue holds the rate down (see the ordering rules below), so 6 is left out.
 
 ========  =====================================================================
 Stage     Work
@@ -150,18 +150,27 @@ A separable allocator matches windows to banks in two pipelined stages, so that 
 cycle holds both arbiters. In the first, every bank picks one port round-robin among
 those whose window holds a request for it and registers an offer of that port's
 oldest entry for the bank, with the entry's word. In the next cycle every port takes
-the first of its offers in its own round-robin order. A port can therefore issue out
-of order inside its window, which keeps all eight banks busy when the lanes drift out
-of step. An accepted entry leaves the window and returns a credit to its lane.
+the first offer in its own round-robin order that no fill beat hides. A port can
+therefore issue out of order inside its window, which keeps all eight banks busy when
+the lanes drift out of step. An accepted entry leaves the window and returns a credit
+to its lane.
 
 A bank keeps an offer that its port did not take and makes no other offer until the
-port takes it. The bank then picks again, with its pointer just past that port. In the
-cycle in which an offer is taken, its entry is still in the window, so the bank leaves
-that port out of its next pick. Otherwise it could offer the same entry a second time,
-or the port's next entry with the word of the first. A port with several entries for
-one bank is therefore served by that bank at most every other cycle, while other ports
-can use the bank in between. A port's pointer moves only past a bank whose offer it
-took.
+port takes it. The bank then picks again, with its pointer just past that port. A bank
+always leaves the port of its current offer out of its pick. The pick is used only when
+the bank has no offer or its offer is taken in that cycle, and a taken entry is still
+in the window in that cycle, so without the exclusion the bank could offer the same
+entry a second time, or the port's next entry with the word of the first. Because the
+exclusion does not wait for the take, every bank's pick starts from registers (the
+windows' request vectors and the offer register), and the take only selects between
+the kept offer and the new pick. A port with several entries for one bank is therefore
+served by that bank at most every other cycle, while other ports can use the bank in
+between.
+
+A port's pointer moves just past its first offer when it takes that offer. When a fill
+beat hides the first offer, the port takes its next visible offer, if it has one, and
+its pointer stops on the hidden offer's bank, so that offer comes first in the next
+cycle.
 
 For example, ports 0 and 3 both hold an entry for bank 5 in cycle t, and bank 5's
 pointer favours port 3. Bank 5 offers port 3's entry at the end of t. In t + 1 port 3
@@ -169,56 +178,94 @@ also has an offer from bank 2, which comes first in its order, so it takes bank 
 bank 5 keeps its offer. In t + 2 port 3 takes bank 5, and bank 5, leaving port 3 out,
 offers port 0's entry, which port 0 takes in t + 3.
 
-No entry waits forever. A port takes the first offer in its order in every cycle in
-which no fill holds that bank, and each offer it takes ahead of a kept offer from
-bank b moves its pointer closer to b, so it takes bank b's offer after at most seven
-others. A bank offers the first requesting port after its pointer, and its pointer
-moves past every port it offers, so a port that keeps asking is offered within eight
-offers. Offers for one bank go to a port's entries oldest first, and a port holds at
-most eight entries. A fill beat hides the offers of its two banks for one cycle
-without moving either pointer, and the fill pointer goes on to the next pair with
-every beat.
+No entry waits forever. A port's pointer never passes an offer that the port has not
+taken. In a cycle in which its first offer is visible, the port takes it and its pointer
+moves past it, closer to any offer that it keeps. In a cycle in which its first offer
+is hidden, its pointer stops on that offer, which is visible in the next cycle because
+the fill moves to another bank pair with every beat. A kept offer from bank b is
+therefore taken at the latest in the eighth cycle in which the port's first offer is
+visible. That is within 8 cycles of the offer with no fill, and within 16 cycles with a
+fill beat in every cycle. A write of ``WIN_BASE`` returns the fill pointer to pair 0
+and can hide one pair in two cycles in a row, which adds at most one cycle each time.
+A bank offers the first requesting port after its pointer, and its pointer moves past
+every port it offers, so a port that keeps asking is offered within eight offers.
+Offers for one bank go to a port's entries oldest first, and a port holds at most eight
+entries. A fill beat leaves the pointers of its two banks where they are.
 
 The fill stream writes two values a beat to consecutive offsets from a fill pointer.
 The pointer is even, so word 0 of a beat goes to an even bank and word 1 to the odd
-bank above it. A fill write takes its two banks before any gather. In the cycle in
-which a beat takes the bank address registers, the offers of its two banks are hidden
-from the ports and stay for the next cycle. ``fill_ready`` is high whenever the core
-is out of reset, so the fill stream is never stalled. A write of ``WIN_BASE`` sets the
-fill pointer to 0. The pointer wraps from 2,046 to 0.
+bank above it. A fill write takes its two banks before any gather. A beat accepted on
+``fill_`` in cycle f hides the offers of its two banks from the ports in cycle f + 2,
+and its write is in their bank address registers in cycle f + 3. The hidden offers
+stay for the next cycle. ``fill_ready`` is high whenever the core is out of reset,
+so the fill stream is never stalled. A write of ``WIN_BASE`` sets the fill pointer to
+0. The pointer wraps from 2,046 to 0.
 
 The request, credit and return latencies are the same for every lane, port and bank.
 A wire stage added to the longest path of a kind is added to every path of that kind.
 Otherwise two returns of one port could reach its return mux in one cycle and one
 value would be lost.
 
+The table follows one gather that waits nowhere. Each row names the registers, and
+the macro outputs, whose outputs are valid in that cycle, with the logic that works on
+them.
+
 =====  ==========================================================================
-Cycle  Event, with no bank conflict
+Cycle  Valid outputs and the work on them
 =====  ==========================================================================
-0      The lane's issue register drives the request
+0      The lane's issue register drives ``greq``
 1      Top window register; every bank picks a port
 2      Offer register at the middle of the band; every port takes one offer
-3      Bank address register beside the bank; issue record of the taken entry
-4      Bank read
+3      Bank address register beside the bank; issue record of the taken entry,
+       which drives ``gcredit``
+4      Bank output, through the port's return mux
 5      Top return register beside the lane drives ``gret``
-6      Lane return register
-7      Value macro write and ready bit
-8      Head read of the value and metadata macros
-9      Output register
-10     The tuple is on ``tup_``
+6      Lane return register, which writes the value macro
+7      Write record, which sets the ready bit
+8      Ready bit; the head reads the value and metadata macros
+9      Macro outputs, put in list order
+10     Output register drives ``tup_``
 =====  ==========================================================================
 
-The top takes exactly 5 cycles from a request on ``greq`` to its return on ``gret``
-when no other request or fill meets it on its bank. The lane takes exactly 5 from
-``gret`` to ``tup_`` with no output back-pressure. That is 10 cycles from issue to port
-against the limit of 11. One of the two spare cycles went to the wire stage between
-the offer register at the middle of the band and the bank address register, because the
-110 ps wire to a far bank does not fit in one cycle with the allocation logic at SS. The
-ports take their offers in that same cycle, so the two-stage allocator adds no cycle.
-The bank reads every offered word, before it is known whether the offer was taken, and
-only a taken offer has an issue record in the return path. An offer that is not taken
-costs one bank read and nothing else. After issue, a gather with no bank conflict and
-no back-pressure meets no queue, so it takes the same 10 cycles in traffic.
+A gather takes exactly 5 cycles from ``greq`` to ``gret`` when its bank picks it in
+cycle 1 and its port takes the offer in cycle 2. That holds when, in cycle 1, no older
+entry of its port asks for the same bank and the bank either has no offer or has its
+offer taken and picks this port, and when, in cycle 2, no fill beat hides the offer and
+no visible offer comes before it in the port's order. A request meets these
+conditions whenever, in cycles 1 and 2, no other entry for its bank is in any window
+and no other entry is in its own window, and no fill beat hides its bank in cycle 2.
+Otherwise every cycle that the entry waits for its offer, and every cycle that the
+offer waits to be taken, adds one cycle.
+
+For example, port 0 sends A for bank 2 and port 2 sends C for bank 2 in cycle 0, and
+port 0 sends B for bank 5 in cycle 1. Bank 2's pointer favours port 2, so bank 2
+offers C in cycle 2 and A in cycle 3, and bank 5 offers B from cycle 3. Port 0 takes A
+in cycle 3, since bank 2 comes first in its order, and B in cycle 4, so B is on
+``gret`` in cycle 7, 6 cycles after its request, though nothing met it on its bank. Two
+entries of one port for one bank, sent in consecutive cycles, take 5 and 6 cycles,
+because the bank leaves the port out of its pick in the cycle of the first take.
+
+The lane takes exactly 5 cycles from ``gret`` to ``tup_`` when the head reads the
+entry in cycle 8 and the output register has room. The head reads it in cycle 8 when
+every older entry of the lane has been read by then or is read with it. That is 10
+cycles from issue to port against the limit of 11, for an isolated gather and for a
+gather in traffic that meets the conditions of both halves. Each cycle of waiting in
+either half adds one.
+
+One of the two spare cycles went to the wire stage between the offer register at the
+middle of the band and the bank address register, because the 110 ps wire to a far
+bank does not fit in one cycle with the allocation logic at SS. The ports take their
+offers in that same cycle, so the two-stage allocator adds no cycle. The bank reads the
+word of every visible offer, before it is known whether the offer was taken, and only a
+taken offer has an issue record in the return path. An offer that is not taken costs
+one bank read and nothing else.
+
+The issue record drives ``gcredit`` in cycle 3. The lane registers it at its port in
+cycle 4, and its credit count and flag include it in cycle 5, so a request that spends
+the returned credit is on ``greq`` in cycle 6 at the earliest. The credit loop is
+therefore 6 cycles. A port that sends a request every cycle keeps 6 of its 8 credits in
+flight, and the other 2 let its entries wait up to two cycles in the window before
+issue stops.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -248,18 +295,21 @@ windows and credits of two, a ROB of two), because larger models did not finish 
 five minutes. They leave out the second port of a lane, ROBs larger than the credits,
 the request wire delay, fills that change values, and the output register. The
 message-level model keeps a one-step allocator, because an offer only delays a grant.
-The cycle-level model takes 77,568 states and about 80 seconds.
+In the cycle-level model a fill beat may hide the offers of either bank or of both in
+any cycle. It takes 83,584 states and about 160 seconds. Neither model bounds how long
+an entry waits, so the pointer rule for hidden offers rests on the argument above.
 
 The models needed these rules, which the RTL follows:
 
 - A fill beat that takes a bank pair leaves both of its round-robin pointers unchanged,
   and the offers of the pair wait for the next cycle.
-- A bank leaves out of its next pick the port whose offer is taken in the same cycle.
-  Without this the cycle model finds an offer whose entry has already left the window,
-  and the RTL asserts that every offer in flight still has its entry and that the word
-  registered with an offer is that entry's word when the port takes it.
-- An entry freed by a head read in cycle h can be allocated again from cycle h + 1, so
-  a metadata macro never reads and writes one address in one cycle.
+- A bank leaves the port of its current offer out of its pick. Without this the cycle
+  model finds an offer whose entry has already left the window, and the RTL asserts
+  that every offer in flight still has its entry and that the word registered with an
+  offer is that entry's word when the port takes it.
+- An entry freed by a head read in cycle h is allocated again from cycle h + 1 at the
+  earliest, so a metadata macro never reads and writes one address in one cycle. The
+  RTL allocates it from cycle h + 2, because the freed count is registered.
 - The head uses the ready bits as they stand at the start of the cycle, with no bypass.
 - Return paths of unequal length let two returns of one port meet at its return
   register, which the cycle model shows with one bank path a stage longer. This is the
@@ -270,9 +320,10 @@ writes a group only when the whole group fits, and holds L1 to L4 for a cycle
 otherwise. With ``DELTAS`` of 3 to 5 the model keeps two gathers a cycle on the
 sustained workload. With ``DELTAS = 6`` a group fits only when the queue holds 2 or
 fewer, the decoder then delivers exactly two a cycle with no margin, and every short
-group at a row end costs an issue slot (7845 tuples per 1,000 cycles in the model).
-Writing as many entries as fit and keeping the rest would remove the limit. The design
-uses ``DELTAS = 4``, so the limit is listed as a known weakness and not fixed.
+group at a row end costs an issue slot (7871 tuples per 1,000 cycles in the model).
+Writing as many entries as fit and keeping the rest of the group in L4 gives 8000 in
+the model, but L4 would then have to realign the rest. The design uses
+``DELTAS = 4``, so the range of ``DELTAS`` stops at 5 instead.
 
 Clocks, modes and test
 ----------------------

@@ -178,7 +178,8 @@ Open, in the order the next work takes them (each with its figure in
 - Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
   since 3ee37bd such a pin takes a cell only for a hold miss.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
-  (7769 tuples per 1,000 cycles in the model). The design uses 4, which meets 8000.
+  (7871 tuples per 1,000 cycles in the model), so the specification allows 3 to 5. The
+  design uses 4, which meets 8000.
 - Mutant 109 survives: `request_q` stuck at 1 in the ring-side copy condition of
   `nse_ring_snap` (lane 1's snapshot register). By reading the RTL (no proof was run),
   the mutant copies the holding register again while the acknowledge is still high
