@@ -11,46 +11,45 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 The design is **not signed off**. The partition is: its whole sign-off run gives
 SIGNOFF PASS (`runs/lane_budget_signoff.rst`, partition built at 1bc791c). The top was
-taken again from its floorplan with the placement density of `runs/top_route_7.rst`,
-its clock tap roots on the default routing rule, the test clocks brought level again
-after global route, and the power grid's clipped via arrays removed
-(`runs/top_route_9.rst`, stages at af6405f). Its sign-off gives SIGNOFF OPEN once the
-output hold row, which no longer fails, is off the pending list: 23 checks pass and
-every miss is on the pending list. Against the run before (`runs/top_route_8.rst`):
+last taken from its floorplan to GDS with taps no wider than 40 um, the core grid's M5
+straps ended clear of the lanes' top-edge pins, the lanes' two test-clock pins brought
+within 4 ps, thirteen detailed-route passes and the lanes' clock-to-output arcs
+derated early by 0.86 (`runs/top_route_10.rst`, stages at 550f5b0, the RTL before the
+two-stage allocator). Its sign-off fails on slack and clocks as run: the clock
+check's pending row no longer has a miss under it and is removed, and output hold,
+which the derate brings in, had no row. Every miss is now on the pending list.
+Against the run before (`runs/top_route_9.rst`):
 
-- the global route took 33 minutes (84) and left 33 overflow on its first pass (199),
-  and the detailed route's seven passes left 368 violations (958) in 76 minutes (131);
-  LVS shorts 38 (70), DRC markers 54 (97), V7.AUX.1 gone;
-- setup at SS is -74.6 ps on 106 endpoints (-27.7 ps on 19), between register groups
-  in the allocator, since group 1's tree came out 24 to 30 ps earlier than the others
-  once routed;
-- hold misses by 4.5 ps in func at FF, 5.1 ps in shift at FF, and in capture by 32.8,
-  18.2 and 11.8 ps at SS, TT and FF on the descriptor skid registers (-33.5 ps at FF
-  before); output hold meets everywhere;
-- slew pins 8 at SS (9), clock-pin slew at TT 79.6 ps on 25 pins (60.2 ps on 3);
-- static IR on VDD in func 1.69% (1.93%), limit 2.0%;
-- the top's shift simulation passes all 157 checks on this layout; the lane
-  clock-port check fails at SS in shift and capture by 0.1 ps (lane 2, 10.1 ps
-  against 10).
+- router violations 45 (357), DRC markers 2 (54), LVS shorts 8 (38), all in lane 2's
+  return box; the global route took 16.5 minutes (33);
+- setup at SS is -31.0 ps on 12 endpoints (-74.6 ps on 106), now mostly port paths
+  into the descriptor skid registers;
+- hold misses in func at FF by 11.5 ps, in shift at FF by 15.6 ps (lane request
+  outputs into the windows, with the derate), and in capture by 13.6, 16.0 and
+  28.1 ps at SS, TT and FF; output hold misses by 9.3 ps in shift at FF, mostly on
+  lane 3's tuple outputs, which have no top cell before the ports;
+- clock-pin slew passes (54.0 ps at TT, limit 60); slew pins 17 at SS (8);
+- static IR on VDD 1.73% in func and 1.43% in shift, limit 2.0%;
+- the top's shift simulation passes all 157 checks.
 
-The lanes' timing views give one clock-to-output delay for early and late analysis,
-which leaves the top's hold at lane outputs up to 40 ps optimistic. 48e5075 derates
-those arcs in the top's SDCs; it was not in this run, and on the layout of
-`runs/top_route_8.rst` it adds hold misses at lane outputs, some on ports wired only to
-lane pins, whose budget must be met in the partition (`runs/top_route_9.rst`).
+The RTL since 2947055 allocates in two stages (offer and acceptance), after the
+sign-off setup report of `runs/top_route_9.rst` showed 909 ps of allocator data
+against about 887 ps that the period leaves once the 5% derate falls on the groups'
+separate trees (see RTL freeze below). It passes
+the bench (8000 tuples per 1,000 cycles, gather latency 10) and had a design review
+(`doc/design_review.rst`, A1 to A6), and is not yet in a routed run.
 
-Every miss is in `signoff/pending`. `make signoff` has not yet run from a clean
-checkout on this flow; the last clean rebuild is that of 438509f
-(`runs/clean_signoff.rst`).
+`make signoff` has not yet run from a clean checkout on this flow; the last clean
+rebuild is that of 438509f (`runs/clean_signoff.rst`).
 
-![top, routed in runs/top_route_9.rst](runs/pictures/top_route_9.png)
+![top, routed in runs/top_route_10.rst](runs/pictures/top_route_10.png)
 
 ## Targets
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained tuples per 1,000 cycles | at least 8000 | 8000 (RTL) | `runs/rtl_bench_mutants.rst`, 4637f3b |
-| Gather latency, issue to port | at most 11 cycles | 10 (RTL) | same |
+| Sustained tuples per 1,000 cycles | at least 8000 | 8000 (RTL, also with the two-stage allocator) | `runs/rtl_bench_mutants.rst`, 4637f3b and 2947055 |
+| Gather latency, issue to port | at most 11 cycles | 10 (RTL, also with the two-stage allocator) | same |
 | Line and branch coverage (in CI) | at least 90% | 100% and 99.7% | CI step top-function, ec6ce5c |
 | Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20; top's draw passes in CI | `runs/rtl_bench_mutants.rst`, aa74029 |
 | Partition cells | about 24,000 | 24,502 synthesized, 25,205 placed | same, bb0cb82 |
@@ -61,26 +60,31 @@ checkout on this flow; the last clean rebuild is that of 438509f
 | Partition hold, routed, shift and capture | 0 | +6.6 ps at FF, +21.0 ps at TT (10 ps clock-port budget) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | same; shift workload run with `-D workload=shift` |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, every mode and corner | 0 | -74.6 ps at SS in func (106 endpoints); every other mode and corner meets | `runs/top_route_9.rst`, flow of af6405f |
-| Top setup slack, global route, SS | 0 | -75.3 ps after the balance stage (-80.5 ps before it, on the same estimate) | same |
-| Top hold, routed | 0 | func +14.6 ps at SS, +7.1 ps at TT, -4.5 ps at FF; shift +8.6 ps at SS, +5.0 ps at TT, -5.1 ps at FF; capture -32.8 ps at SS, -18.2 ps at TT, -11.8 ps at FF (descriptor skid registers); output hold meets | same |
-| Top hold buffers | under 10% of cell area | 3.48% (1,574 buffers, flow's final report) | same |
-| Top global route overflow | 0 | 44 after repair | same |
-| Top detailed route | no violation | 368 router violations after 7 passes | same |
-| Top static IR, func and shift workloads | at most 2.0% | 1.69% and 1.43% on VDD, 1.72% and 1.30% on VSS | same (shift with `-D workload=shift --only power,ir`) |
+| Top setup slack, routed, every mode and corner | 0 | -31.0 ps at SS in func (12 endpoints); every other mode and corner meets | `runs/top_route_10.rst`, flow of 550f5b0 |
+| Top setup slack, global route, SS | 0 | -58.4 ps after the balance stage (-62.6 ps before it, on the same estimate) | same |
+| Top hold, routed | 0 | func +10.6 ps at SS, -1.3 ps at TT, -11.5 ps at FF; shift +9.8 ps at SS, +0.1 ps at TT, -15.6 ps at FF; capture -13.6 ps at SS, -16.0 ps at TT, -28.1 ps at FF; output hold -9.3 ps in shift and -2.5 ps in capture at FF | same |
+| Top hold buffers | under 10% of cell area | 3.40% (1,538 buffers, flow's final report) | same |
+| Top global route overflow | 0 | 37 after repair | same |
+| Top detailed route | no violation | 45 router violations after 13 passes | same |
+| Top static IR, func and shift workloads | at most 2.0% | 1.73% and 1.43% (sign-off's worst of both rails) | same (shift with `-D workload=shift --only power,ir`) |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 10.1 ps at SS (lane 2, fails), 8.5 ps at TT, 7.8 ps at FF (8.7 ps at SS in `runs/top_route_8.rst`) | `runs/top_route_9.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open on routing, DRC, LVS, slack, clocks, electrical and record (FAIL as run, on the output hold row that no longer failed and was then removed) | `runs/lane_budget_signoff.rst`; `runs/top_route_9.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL as run, 23 passed, failed on slack (output hold, no row then) and clocks (a row with no miss, now removed), open on routing, DRC, LVS, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_10.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
 
 ## RTL freeze
 
-The RTL is frozen at commit cd4f22b (`rtl/` and `models/` as of that commit). No run
-of this pass called for an RTL change: the partition's misses and the top's
-congestion were closed or are being closed in the flow. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit cd4f22b (`rtl/` and `models/` as of that commit). A later
+RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit. One change followed: the top's allocator in two stages (213bb77, with the
+review's fixes in 9b30f02), because the sign-off setup report of
+`runs/top_route_9.rst` (func, SS) showed the allocator's data at 909 ps from
+`u_xbar.g_window[3].u_window.bank_request[2]` to `u_xbar.g_window[5].u_window.issue_tag[0]`,
+more than the period leaves even with the groups' clocks balanced: 1,000 ps less 30 ps
+of uncertainty, 24 ps of setup time and about 59 ps of derate on two clock paths of
+about 680 ps that share only the `clk` port's first buffer, about 887 ps. The partition's RTL is unchanged.
 
 ## Layout of the repository
 
@@ -146,41 +150,33 @@ views`.
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top (`runs/top_route_9.rst`, flow of af6405f). Sign-off is OPEN with 23 checks
-  passing.
-- Routing: 368 router violations after seven passes, still falling by a fifth a pass.
-  230 of them lie in lane 2's return box under bank 4's pin edge (x = 160 to 180 um,
-  y = 130 to 140 um), where every run so far has left most of its violations, and
-  about 50 on M5 at the lanes' top edge, where the core grid's M5 straps end 96 nm
-  above each lane beside lane pins on M5. Next: the strap ends kept clear of the
-  lane pins, that square's traffic, and more passes (the last ones take under 4
-  minutes).
-- Setup at SS, -74.6 ps between register groups in the allocator: group 1's tree
-  came out 24 to 30 ps earlier than the others once routed, where the global route's
-  estimate had them within 17 ps, and the groups share only the `clk` port's first
-  buffer, so the 5% derate falls on almost the whole of both clock paths. With the
-  derate alone, the allocator's 909 ps of data did not fit. The RTL now allocates in
-  an offer stage and an acceptance stage, so no path runs from the window requests
-  through both arbiters, and greq to gret stays 5 cycles. A quick Yosys mapping of the
-  crossbar alone (ASAP7 RVT SS, no sizing or wires) puts its worst register path at
-  848 ps against 1161 ps before. This is not yet in a routed run.
-- Capture hold on the descriptor skid registers fed by the `desc` ports (-32.8 ps at
-  SS, 75 endpoints), which the repair skips for want of functional setup slack; func
-  and shift hold at FF (-4.5 and -5.1 ps).
-- The lanes' views are optimistic for hold at lane outputs (up to 40 ps at SS).
-  48e5075 derates them in the top's SDCs, not yet in a routed run; on the layout of
-  `runs/top_route_8.rst` it brings func hold at FF to -13.6 ps and output hold at the
-  tuple ports, which have no top cell, to -8.2 ps in shift at FF. Those ports' budget
-  must be met inside the partition.
-- Lane 2's clock ports 10.1 ps apart at SS in shift and capture (budget 10 ps): the
-  balance stage adds whole 33 ps buffers and left the 13 ps that its estimate showed.
-- Slew at SS: 8 pins (worst 387 ps); clock-pin slew at TT 79.6 ps on 25 pins.
+- The top (`runs/top_route_10.rst`, flow of 550f5b0). Sign-off fails on slack and
+  clocks as run, and every miss is now on the pending list.
+- The two-stage allocator (2947055) in a routed run.
+- Setup at SS, -31.0 ps on 12 endpoints: port paths into `u_desc_slice2`'s skid
+  registers, whose tree stands 100 ps (derated) before the port budget's reference
+  register and which the test-mode hold repair gave two delay cells, four allocator
+  paths into `issue_tag`, and four lane port paths.
+- Hold at FF: the lanes' `greq` outputs into the windows' entry registers (-11.5 ps in
+  func, -15.6 ps in shift), timed with the lanes' arcs derated early by 0.86; capture
+  hold on the descriptor skid registers fed by the `desc` ports (-13.6, -16.0 and
+  -28.1 ps at SS, TT and FF). The skid registers come early in func and late in
+  capture against the reference register, so their place in the trees is the cause
+  to work on.
+- Output hold at the south ports (-9.3 ps in shift at FF, 85 of lane 3's tuple outputs
+  and the 9 `ring_out` registers; -2.5 ps in capture at FF): the tuple ports have no
+  top cell, so their budget must be met inside the partition.
+- Routing: 45 router violations, 8 LVS shorts and 2 DRC markers, all in lane 2's
+  return box (x = 163 to 180 um, y = 133 to 138 um). The detailed route's passes after
+  the eighth take 8 to 13 minutes each.
+- Slew at SS: 17 pins (worst 412.7 ps) on four-load nets across 88 to 129 um of the
+  band from one BUFx4 or BUFx5, which a stronger driver does not mend.
 - Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
   since 3ee37bd such a pin takes a cell only for a hold miss.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7871 tuples per 1,000 cycles in the model), so the specification allows 3 to 5. The
   design uses 4, which meets 8000.
-- Mutant 109 survives: `request_q` stuck at 1 in the ring-side copy condition of
+- Mutant 109 survives (111 in the draw since the allocator change): `request_q` stuck at 1 in the ring-side copy condition of
   `nse_ring_snap` (lane 1's snapshot register). By reading the RTL (no proof was run),
   the mutant copies the holding register again while the acknowledge is still high
   after a handshake, when that register holds the value just copied, so no read
