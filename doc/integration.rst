@@ -372,7 +372,10 @@ views should do the same or time those paths flat. On the routed top of
 ``runs/top_route_8.rst`` the derate took func hold at FF from -3.7 to -13.6 ps (2 to
 63 endpoints, lane request offsets into the windows' entry words) and shift output
 hold at FF from -5.4 to -8.2 ps (2 to 116 endpoints, lane tuple outputs straight to
-the ports); its figures are in ``runs/top_route_9.rst``.
+the ports); its figures are in ``runs/top_route_9.rst``. The first routed top with the
+derate (``runs/top_route_10.rst``) missed output hold by 9.3 ps in shift at FF on 85 of
+lane 3's tuple outputs, which reach the south ports with no top cell between, so the
+tuple ports' hold budget must be raised inside the partition.
 
 Both levels' Liberty views rest on func mode. At the top ``test_mode`` is 0 and the
 registered scan enable holds every scan mux and gate test enable off, so the top's
