@@ -190,7 +190,8 @@ Two-stage allocator
        before it had the fault, and the first two-stage RTL took nothing in such a
        cycle.
      - The cycle-level Murphi model with fills that hide either bank or both (no
-       error). No bench run holds a port to the bound with fills yet.
+       error), and ``fairness``, which runs this case in all four fill phases and holds
+       every tuple of the row to the bound (2 cycles at most against 15).
    * - A2
      - Port 0's request B for bank 5 meets nothing on its bank but reaches ``gret``
        after 6 cycles, because port 0 takes an offer from bank 2 first. Two entries of

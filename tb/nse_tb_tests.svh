@@ -366,6 +366,126 @@
         fail($sformatf("fairness: only %0d gathers on bank %0d were due out of port order, at least 2 needed",
                        out_of_order[bank], bank));
     end
+
+    // A port's kept offer under fill beats
+    hidden_offers();
+  endtask
+
+  // Kept offers under a fill beat in every cycle. The fill rewrites the values the
+  // window holds, so a gather reads the same value before or after a beat. Lane 0's
+  // port 0 asks for banks 2, 4, 6, 0, 2, 2, then E on bank 1, then 4, 6, 0, 2 and so
+  // on, a bank a cycle in step with the fill. Port 1 mostly asks for the bank two pairs
+  // ahead, so a bank's two requests come two cycles apart. The second bank-2 entry is
+  // offered a cycle late and arrives with E, which comes first in the port's order. In
+  // one of the four fill phases bank 1 is hidden then and in every fourth cycle after,
+  // just when the port's pointer comes round to it again. A pointer that passes a
+  // hidden offer, or moves past the bank taken, leaves E waiting until the ROB is full.
+  //
+  // A kept offer is taken by the eighth cycle in which the port's first offer is
+  // visible. The pointer stops on a hidden first offer, which the next beat uncovers,
+  // so that is at the latest the 16th cycle of the offer, 15 cycles late. The lane
+  // issues the row two a cycle from 7 cycles after its first word t, and the cycle
+  // table gives 10 more to tup_, so tuple i is due by t + 17 + i / 2 + 15.
+  localparam int KEPT_OFFER_CYCLES = 16;
+  localparam int HIDDEN_ROW = 256;
+  localparam int HIDDEN_BEATS = 320;
+  localparam int HIDDEN_ENTRY = 12;
+
+  task automatic hidden_offers();
+    int banks [HIDDEN_ROW];
+    int phase_seen [4];
+    int worst;
+
+    // Port 0 on the even neighbors, port 1 on the odd ones
+    for (int j = 0; j < HIDDEN_ROW / 2; j++) begin
+      banks[2 * j] = (j < 5 ? 2 * j + 2 : 2 * j - 2) % 8;
+      banks[2 * j + 1] = (banks[2 * j] + 4) % 8;
+    end
+    banks[HIDDEN_ENTRY - 2] = 2;
+    banks[HIDDEN_ENTRY - 1] = 5;
+    banks[HIDDEN_ENTRY] = 1;
+    banks[HIDDEN_ENTRY + 1] = 7;
+    for (int pair = 0; pair < 4; pair++)
+      phase_seen[pair] = 0;
+    worst = 0;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      int first_tuple;
+      int first_word;
+      int fill_start;
+      int entry_beat;
+      int hidden_pair;
+      int late;
+      int offset;
+
+      // Row on an even ROB entry, so that E goes on port 0
+      rewind_lanes();
+      if ((expect_count[0] - got_base[0]) % 2 != 0) begin
+        gen_row(0, 1, hit_index(0, WINDOW - 1), DELTA_ONE, 1'b1);
+        run_traffic();
+        rewind_lanes();
+      end
+      first_tuple = expect_count[0];
+      desc_mem[0][desc_count[0]] = {1'b0, 31'(HIDDEN_ROW), random32()};
+      desc_count[0]++;
+      offset = 8 * random_range(0, 100) + banks[0];
+      put_varint(0, win_base + 32'(offset));
+      for (int i = 1; i < HIDDEN_ROW; i++)
+        put_varint(0, 32'((banks[i] - banks[i - 1] + 7) % 8 + 1));
+      gen_close(0);
+      decode_all();
+
+      // Fill from the descriptor on, the stream phase cycles later
+      fill_rewind();
+      @(posedge clk);
+      fill_start = fill_pointer;
+      for (int i = 0; i < HIDDEN_BEATS; i++)
+        fill_mem[i] = {image[(fill_start + 2 * i + 1) % WINDOW],
+                       image[(fill_start + 2 * i) % WINDOW]};
+      fill_count = HIDDEN_BEATS;
+      desc_limit[0] = desc_count[0];
+      repeat (20 + phase) @(posedge clk);
+      nbr_limit[0] = nbr_count[0];
+      drain(3000);
+      fill_wait();
+
+      // The beat accepted in E's issue cycle hides its pair in E's offer cycle
+      first_word = nbr_time[0][0];
+      for (int i = 1; i < HIDDEN_BEATS; i++)
+        if (fill_time[i] != fill_time[0] + i)
+          fail($sformatf("hidden offers: fill beat %0d in cycle %0d, not %0d, though fill_ready stays high",
+                         i, fill_time[i], fill_time[0] + i));
+      entry_beat = first_word + IDLE_DEPTH + HIDDEN_ENTRY / 2 - fill_time[0];
+      if (entry_beat < 0 || fill_time[0] + HIDDEN_BEATS
+                            < first_word + IDLE_DEPTH + 10 + HIDDEN_ROW / 2 + KEPT_OFFER_CYCLES)
+        abort("hidden offers: the fill does not cover the row");
+      hidden_pair = (fill_start / 2 + entry_beat) % 4;
+      phase_seen[hidden_pair]++;
+
+      // Waits against the bound
+      late = 0;
+      for (int i = 0; i < HIDDEN_ROW; i++) begin
+        int waited;
+        waited = got_time[0][(first_tuple + i) % TUPLES] - first_word - (IDLE_DEPTH + 10) - i / 2;
+        if (waited > worst)
+          worst = waited;
+        if (waited >= KEPT_OFFER_CYCLES) begin
+          if (late == 0)
+            fail($sformatf("hidden offers: lane 0 port %0d bank %0d, neighbor %0d of the row waited %0d cycles, at most %0d since a kept offer is taken within %0d cycles with a fill beat in every cycle (pair %0d hidden in E's offer cycle)",
+                           i % 2, banks[i], i, waited, KEPT_OFFER_CYCLES - 1, KEPT_OFFER_CYCLES,
+                           hidden_pair));
+          late++;
+        end
+      end
+      if (late > 1)
+        $display("hidden offers: %0d later tuples of the row came late behind it", late - 1);
+    end
+
+    for (int pair = 0; pair < 4; pair++)
+      if (phase_seen[pair] != 1)
+        fail($sformatf("hidden offers: pair %0d hidden in E's offer cycle in %0d of the four phases, not 1",
+                       pair, phase_seen[pair]));
+    $display("hidden offers: four fill phases, longest wait %0d cycles", worst);
   endtask
 
   // Output back-pressure, a full reorder buffer and full request windows
