@@ -117,3 +117,43 @@ Mutants 100 and 106 are now caught by ``+test=fairness``, and the first draw sho
 that no other run catches them. On a copy of the RTL with one bank's advance term stuck
 at 0 or at 1, the run fails in each of the sixteen cases. Survivor 111 is the snapshot
 copy described above as survivor 109 and stays listed.
+
+Kept offers under fill beats
+----------------------------
+
+The review's case A1 had no bench run. A copy of ``rtl/nse_xbar_arbiter.v`` without
+the term that stops a port's pointer on a hidden first offer (``first[h] &
+~eligible[h]`` in ``next_above``) passed all twelve runs, and so did a copy whose
+pointer moves past the bank taken, the rule that the review found at fault.
+
+``+test=fairness`` now ends with that case. The fill writes a beat in every cycle and
+rewrites the values the window already holds. Lane 0 streams a 256-neighbor row whose
+port 0 asks for banks 2, 4, 6 and 0 in step with the fill, with a second bank-2 entry
+that reaches the port together with entry E on bank 1, once in each of the four fill
+phases. A kept offer is taken by the 16th cycle of the offer with a beat in every cycle,
+and the cycle table gives 10 cycles from issue to ``tup_``, so every tuple of the row
+must come within 15 cycles of its time with no wait. The run checks from ``fill_time``
+that exactly one phase hides bank 1 in E's offer cycle::
+
+    ERROR at 14051.5 ns: hidden offers: lane 0 port 0 bank 1, neighbor 12 of the row
+    waited 122 cycles, at most 15 since a kept offer is taken within 16 cycles with a
+    fill beat in every cycle (pair 0 hidden in E's offer cycle)
+    hidden offers: 243 later tuples of the row came late behind it
+
+=============================  ================  =====================================
+RTL                            Longest wait      ``+test=fairness``
+=============================  ================  =====================================
+As committed                   2 cycles          pass (seeds 1 to 7)
+Stop term removed              122 cycles (E)    fail (seeds 1 to 7)
+Pointer past the bank taken    122 cycles (E)    fail (seeds 1 to 7)
+=============================  ================  =====================================
+
+Both hand mutants pass the other eleven runs. The run grows from 12.7 to 14.0 us of
+simulated time, and ``--only lock,design,bench`` (3 threads) passes with 7.0 s of
+simulation for the twelve runs. A draw of ``--only lock,design,mutants`` (3 threads)
+catches 30 of 30 and 20 of 20. That draw holds no mutant of the stop term, so the bars
+say nothing about it.
+
+Only lane 0 runs in this case, so it does not cover ports that also compete at a bank
+while fills hide offers. The bound of 15 cycles is far above the 2 that the RTL needs
+here, and a pointer fault that costs fewer cycles than that would pass.
