@@ -127,7 +127,29 @@ Own checks
   in their lanes).
 * The shift simulation on the final netlists (``scripts/scan_flush/run.sh``): 157 of
   157 checks pass, with at most 25.2% of the scan flops on one test-clock edge.
-* ``make clock-skew`` and ``make flat-timing``: see below.
+* ``make clock-skew``: PASS in every mode and corner. The lanes' two clock pins stand
+  at most 6.5 ps apart at SS in shift and capture (budget 10 ps; 10.1 ps in
+  :doc:`top_route_9`), 5.0 ps at TT and 3.8 ps at FF.
+* ``make flat-timing``: FAIL. Setup -18.4 ps in func at SS. Hold -19.1, -41.3 and
+  -50.7 ps in func at SS, TT and FF, -13.2, -36.0 and -46.6 ps in shift, and -40.3 ps
+  at SS and -47.3 ps at FF in capture.
+
+========  ===============================  ===============================================
+Mode      Worst flat hold, FF              Path
+========  ===============================  ===============================================
+func      -50.7 ps (sign-off: -11.5 ps)    ``u_lane0``'s ``u_desc_fifo.entry[1][46]``, the
+                                           end of a lane chain, into
+                                           ``u_desc_slice0.u_skid.spare_data[32]/SI``
+shift     -46.6 ps (sign-off: -15.6 ps)    ``desc3_valid`` into ``u_desc_slice3``'s skid
+capture   -47.3 ps (sign-off: -28.1 ps)    ``desc3_valid`` into ``u_desc_slice3``'s skid
+========  ===============================  ===============================================
+
+The scan hop out of lane 0 misses hold by 50.7 ps when timed flat, against 11.5 ps
+through the lane's view with the 0.86 derate, so for this hop the derate still leaves
+the views about 40 ps optimistic. The hop goes from a lane register straight to the
+``scan_out`` pin, so the view's one arc cannot hold that register's own place in the
+lane's tree. The hops between the lanes and the top's segments need their hold
+margin from flat timing, not from the views.
 
 Not run: the four-state simulation and the partition's checks, which nothing in this
 run changed.
@@ -135,7 +157,9 @@ run changed.
 Next
 ----
 
-The two-stage allocator (2947055) is the next RTL. Then the skid registers' clock in
-func and capture, the hold margin at the window registers for the lanes' request
-outputs, the partition's tuple-port hold budget, repeaters on the long four-load band
-nets for slew, and the density of lane 2's return box.
+The two-stage allocator (2947055) is the next RTL; it is in route 11, which started
+from synthesis after this run's sign-off. Then the skid registers' clock in func and
+capture, hold at the scan hops between the lanes and the top's segments judged flat,
+the hold margin at the window registers for the lanes' request outputs, the
+partition's tuple-port hold budget, repeaters on the long four-load band nets for
+slew, and the density of lane 2's return box.

@@ -30,7 +30,10 @@ Against the run before (`runs/top_route_9.rst`):
   lane 3's tuple outputs, which have no top cell before the ports;
 - clock-pin slew passes (54.0 ps at TT, limit 60); slew pins 17 at SS (8);
 - static IR on VDD 1.73% in func and 1.43% in shift, limit 2.0%;
-- the top's shift simulation passes all 157 checks.
+- the top's shift simulation passes all 157 checks and the lane clock-port check
+  passes (6.5 ps at SS, budget 10 ps); flat timing fails, with hold at FF down to
+  -50.7 ps on a scan hop from lane 0 into a top skid register, which the views with
+  the 0.86 derate read as -11.5 ps.
 
 The RTL since 2947055 allocates in two stages (offer and acceptance), after the
 sign-off setup report of `runs/top_route_9.rst` showed 909 ps of allocator data
@@ -67,7 +70,7 @@ rebuild is that of 438509f (`runs/clean_signoff.rst`).
 | Top global route overflow | 0 | 37 after repair | same |
 | Top detailed route | no violation | 45 router violations after 13 passes | same |
 | Top static IR, func and shift workloads | at most 2.0% | 1.73% and 1.43% (sign-off's worst of both rails) | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 10.1 ps at SS (lane 2, fails), 8.5 ps at TT, 7.8 ps at FF (8.7 ps at SS in `runs/top_route_8.rst`) | `runs/top_route_9.rst`, `make clock-skew` |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.5 ps at SS, 5.0 ps at TT, 3.8 ps at FF (10.1 ps at SS in `runs/top_route_9.rst`) | `runs/top_route_10.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL as run, 23 passed, failed on slack (output hold, no row then) and clocks (a row with no miss, now removed), open on routing, DRC, LVS, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_10.rst` |
 
@@ -166,6 +169,12 @@ Open, in the order the next work takes them (each with its figure in
 - Output hold at the south ports (-9.3 ps in shift at FF, 85 of lane 3's tuple outputs
   and the 9 `ring_out` registers; -2.5 ps in capture at FF): the tuple ports have no
   top cell, so their budget must be met inside the partition.
+- Flat timing (`make flat-timing`): hold at FF -50.7 ps in func (lane 0's chain end
+  into `u_desc_slice0`'s skid register, a scan hop), -46.6 ps in shift and -47.3 ps in
+  capture (`desc3` port paths into the skid registers); setup -18.4 ps at SS. The
+  scan hops between the lanes and the top's segments need their hold margin from
+  flat timing, since a view's one arc cannot hold each lane register's place in the
+  lane's tree.
 - Routing: 45 router violations, 8 LVS shorts and 2 DRC markers, all in lane 2's
   return box (x = 163 to 180 um, y = 133 to 138 um). The detailed route's passes after
   the eighth take 8 to 13 minutes each.
