@@ -63,13 +63,17 @@ $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
 # to the hold margin at the SRAM pins (scan_hold.tcl): the banks' write-data
 # pins came out 36 ps worse at FF routed than on this estimate in
 # runs/top_route_7.rst (15 ps of margin met, -20.9 ps routed).
+# HOLD_LANE_HOP_EXTRA_PS is added to the hold margin at a top register's SI
+# pin fed by a lane's scan output (scan_hold.tcl), since flat timing read such
+# a hop 39 ps worse at FF than the lane's view did in runs/top_route_10.rst.
 # LANE_PIN_FINE_PS is the gap between a lane's two clock pins in capture at SS
 # (ps) that step 2c takes down with faster flavours of the later pin's balance
 # buffers, the super-low Vt above LANE_PIN_FINE_SWITCH ps, the low Vt below.
 top_balance_BUILD    := $(top_back_BUILD)
 top_balance_SDC      := $(top_back_SDC)
 top_balance_SETTINGS  = $(top_route_SETTINGS) GRT_SLEW_FRACTION=0.8 GRT_SLEW_LIMIT_PS=320 \
-                        HOLD_SRAM_EXTRA_PS=25 LANE_PIN_FINE_PS=4 LANE_PIN_FINE_SWITCH=9
+                        HOLD_SRAM_EXTRA_PS=25 HOLD_LANE_HOP_EXTRA_PS=40 \
+                        LANE_PIN_FINE_PS=4 LANE_PIN_FINE_SWITCH=9
 
 $(eval $(call openroad_stage,top-grt-balance,top-grt,top_balance,7_2_grt_balance, \
   $(TOP_SCRIPTS)/grt_balance.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/slew_drivers.tcl \

@@ -91,6 +91,34 @@ proc scan_hold::is_sram_pin { pin } {
   return [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
+# Extra margin at scan hops out of the lanes
+# A lane's view gives each output pin one clock-to-output arc, so it cannot
+# hold the place of each chain-end register in the lane's own tree. On
+# runs/top_route_10.rst lane 0's hop into u_desc_slice0.u_skid.spare_data[32]/SI
+# read -11.5 ps at FF in func through the view with its early derate, and
+# -50.7 ps in flat timing. With HOLD_LANE_HOP_EXTRA_PS set, an SI pin whose
+# path starts at a lane counts as failing below the margin plus that much. An
+# SI input has over 200 ps of setup slack at SS, so these cells cost no
+# functional path.
+proc scan_hold::lane_hop_extra { } {
+  if { [info exists ::env(HOLD_LANE_HOP_EXTRA_PS)] && $::env(HOLD_LANE_HOP_EXTRA_PS) != "" } {
+    return $::env(HOLD_LANE_HOP_EXTRA_PS)
+  }
+  return 0.0
+}
+
+proc scan_hold::is_lane_hop { path_end } {
+  set pin [$path_end pin]
+  if { [$pin is_top_level_port] || [get_property $pin lib_pin_name] != "SI" } {
+    return 0
+  }
+  set start [get_property $path_end startpoint]
+  if { [$start is_top_level_port] } {
+    return 0
+  }
+  return [expr { [get_property [get_cells -of_objects $start] ref_name] == "nse_lane" }]
+}
+
 # Endpoints under the margin at one corner in one mode, from a session of its own
 proc scan_hold_timing { database corner sdc margin_ps parasitics } {
   set ::clock_tree_built 1
@@ -107,6 +135,7 @@ proc scan_hold_timing { database corner sdc margin_ps parasitics } {
   }
   read_sdc $sdc
   set extra [scan_hold::sram_extra]
+  set hop_extra [scan_hold::lane_hop_extra]
   set count 0
   # -slack_max is in the Liberty's time unit, ps here, while a path end's
   # slack reads in seconds. Until this was read, the limit was given in
@@ -115,7 +144,7 @@ proc scan_hold_timing { database corner sdc margin_ps parasitics } {
   # its last round had found no endpoint, 155, 239 and 393 endpoints stood
   # under 15 ps at FF in func, shift and capture.
   foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
-                      -slack_max [expr { $margin_ps + $extra }]] {
+                      -slack_max [expr { $margin_ps + max($extra, $hop_extra) }]] {
     set pin [$path_end pin]
     if { [$pin is_top_level_port] } {
       set lib_pin port
@@ -123,12 +152,13 @@ proc scan_hold_timing { database corner sdc margin_ps parasitics } {
       set lib_pin [get_property $pin lib_pin_name]
     }
     set slack [expr { [$path_end slack] * 1e12 }]
-    if { $extra > 0 } {
-      if { [scan_hold::is_sram_pin $pin] } {
-        set slack [expr { $slack - $extra }]
-      } elseif { $slack >= $margin_ps } {
-        continue
-      }
+    if { $extra > 0 && [scan_hold::is_sram_pin $pin] } {
+      set slack [expr { $slack - $extra }]
+    } elseif { $hop_extra > 0 && [scan_hold::is_lane_hop $path_end] } {
+      set slack [expr { $slack - $hop_extra }]
+    }
+    if { $slack >= $margin_ps } {
+      continue
     }
     puts [format "scan_hold %s %s %s %.1f" $corner [get_full_name $pin] $lib_pin $slack]
     incr count
