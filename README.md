@@ -29,7 +29,7 @@ Against the run before (`runs/top_route_9.rst`):
   28.1 ps at SS, TT and FF; output hold misses by 9.3 ps in shift at FF, mostly on
   lane 3's tuple outputs, which have no top cell before the ports;
 - clock-pin slew passes (54.0 ps at TT, limit 60); slew pins 17 at SS (8);
-- static IR on VDD 1.73% in func and 1.43% in shift, limit 2.0%;
+- static IR 1.73% in func and 1.43% in shift (worst of both rails), limit 2.0%;
 - the top's shift simulation passes all 157 checks and the lane clock-port check
   passes (6.5 ps at SS, budget 10 ps); flat timing fails, with hold at FF down to
   -50.7 ps on a scan hop from lane 0 into a top skid register, which the views with
@@ -38,9 +38,9 @@ Against the run before (`runs/top_route_9.rst`):
 The RTL since 2947055 allocates in two stages (offer and acceptance), after the
 sign-off setup report of `runs/top_route_9.rst` showed 909 ps of allocator data
 against about 887 ps that the period leaves once the 5% derate falls on the groups'
-separate trees (see RTL freeze below). It passes
-the bench (8000 tuples per 1,000 cycles, gather latency 10) and had a design review
-(`doc/design_review.rst`, A1 to A6), and is not yet in a routed run.
+separate trees (see RTL freeze below). It passes the bench (8000 tuples per 1,000
+cycles, gather latency 10) and had a design review (`doc/design_review.rst`, A1 to
+A6), and is not yet in a routed run.
 
 `make signoff` has not yet run from a clean checkout on this flow; the last clean
 rebuild is that of 438509f (`runs/clean_signoff.rst`).
