@@ -9,16 +9,19 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ![partition, routed](runs/pictures/lane_route_2.png)
 
-The design is **not signed off**. The partition is: its whole sign-off run gives
-SIGNOFF PASS (`runs/lane_budget_signoff.rst`, partition built at 1bc791c). The top was
-last taken from its floorplan to GDS with taps no wider than 40 um, the core grid's M5
-straps ended clear of the lanes' top-edge pins, the lanes' two test-clock pins brought
-within 4 ps, thirteen detailed-route passes and the lanes' clock-to-output arcs
-derated early by 0.86 (`runs/top_route_10.rst`, stages at 550f5b0, the RTL before the
-two-stage allocator). Its sign-off fails on slack and clocks as run: the clock
+The design is **not signed off**. The partition's layout gave SIGNOFF PASS at 1bc791c
+(`runs/lane_budget_signoff.rst`). Run again on 388d95e, with the two-stage allocator in
+the top's RTL, its sign-off fails on one item: the capture test of its gate-level runs
+stops on a new allocator assertion that compares registers of different clock groups,
+which does not hold in test mode (`runs/top_route_11.rst`). With the RTL
+before the allocator change, the top was taken from its floorplan to GDS with taps no
+wider than 40 um, the core grid's M5 straps ended clear of the lanes' top-edge pins,
+the lanes' two test-clock pins brought within 4 ps, thirteen detailed-route passes
+and the lanes' clock-to-output arcs derated early by 0.86 (`runs/top_route_10.rst`,
+stages at 550f5b0). Its sign-off fails on slack and clocks as run: the clock
 check's pending row no longer has a miss under it and is removed, and output hold,
-which the derate brings in, had no row. Every miss is now on the pending list.
-Against the run before (`runs/top_route_9.rst`):
+which the derate brings in, had no row. Against the run before
+(`runs/top_route_9.rst`):
 
 - router violations 45 (357), DRC markers 2 (54), LVS shorts 8 (38), all in lane 2's
   return box; the global route took 16.5 minutes (33);
@@ -40,12 +43,19 @@ sign-off setup report of `runs/top_route_9.rst` showed 909 ps of allocator data
 against about 887 ps that the period leaves once the 5% derate falls on the groups'
 separate trees (see RTL freeze below). It passes the bench (8000 tuples per 1,000
 cycles, gather latency 10) and had a design review (`doc/design_review.rst`, A1 to
-A6), and is not yet in a routed run.
+A6). Its first routed top (`runs/top_route_11.rst`, the flow of route 10) has no
+allocator path between groups among its misses: setup -33.5 ps on 8 endpoints, mostly
+port paths into the skid registers and three offer-stage paths. It routes worse, since
+the offer stage raised the bank row's demand between banks: 266 global-route
+overflow, 133 router violations, 26 LVS shorts, 18 DRC markers. Hold at FF is -10.7 ps
+in func, -13.6 ps in shift and -36.2 ps in capture, output hold -14.9 ps in shift,
+and the clock-pin slew check fails at 106.2 ps on 5 fill-slice pins. `signoff/pending`
+lists the misses of this run.
 
 `make signoff` has not yet run from a clean checkout on this flow; the last clean
 rebuild is that of 438509f (`runs/clean_signoff.rst`).
 
-![top, routed in runs/top_route_10.rst](runs/pictures/top_route_10.png)
+![top, routed in runs/top_route_11.rst](runs/pictures/top_route_11.png)
 
 ## Targets
 
@@ -72,7 +82,7 @@ rebuild is that of 438509f (`runs/clean_signoff.rst`).
 | Top static IR, func and shift workloads | at most 2.0% | 1.73% and 1.43% (sign-off's worst of both rails) | same (shift with `-D workload=shift --only power,ir`) |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.5 ps at SS, 5.0 ps at TT, 3.8 ps at FF (10.1 ps at SS in `runs/top_route_9.rst`) | `runs/top_route_10.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL as run, 23 passed, failed on slack (output hold, no row then) and clocks (a row with no miss, now removed), open on routing, DRC, LVS, electrical and record | `runs/lane_budget_signoff.rst`; `runs/top_route_10.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS at 1bc791c, SIGNOFF FAIL on 388d95e (gatesim capture test, an allocator assertion that does not hold in test mode, 28 passed); top SIGNOFF FAIL as run, 23 passed, failed on slack (output hold, no row then) and clocks (a row with no miss, now removed), open on routing, DRC, LVS, electrical and record; with the two-stage allocator SIGNOFF FAIL, 22 passed, failed on clocks, electrical and levels (the partition's report older than the RTL change), open on routing, DRC, LVS, slack and record | `runs/lane_budget_signoff.rst`; `runs/top_route_10.rst`; `runs/top_route_11.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -155,7 +165,14 @@ Open, in the order the next work takes them (each with its figure in
 
 - The top (`runs/top_route_10.rst`, flow of 550f5b0). Sign-off fails on slack and
   clocks as run, and every miss is now on the pending list.
-- The two-stage allocator (2947055) in a routed run.
+- The allocator's new checks in `rtl/nse_xbar.v` compare registers of different clock
+  groups on `group_clk[0]` and fail in test mode, in the partition's gate-level
+  capture run (`nse_lane:gatesim` in `signoff/pending`); they must be limited to
+  functional mode, and the partition signed off again.
+- The two-stage allocator (2947055), routed in `runs/top_route_11.rst`: its offer
+  stage's cells raised the bank row's traffic between banks, so where they sit is
+  the next placement question, and its sign-off fails clock-pin slew (5 pins) and one
+  capacitance pin that route 10 did not have.
 - Setup at SS, -31.0 ps on 12 endpoints: port paths into `u_desc_slice2`'s skid
   registers, whose tree stands 100 ps (derated) before the port budget's reference
   register and which the test-mode hold repair gave two delay cells, four allocator
