@@ -121,7 +121,12 @@ mode the groups run on different phases, and the lanes' scan netlists drive the 
 windows with shifted data, so those invariants do not hold there. The top's own bench
 on the RTL, where nothing shifts, and the top's gate-level runs, which have no
 assertions, pass. The checks must be limited to functional mode; until then the
-partition is not signed off at this RTL.
+partition is not signed off at this RTL. A guard on ``test_mode`` for ``nse_xbar``'s
+own two check blocks was tried in the worktree (not committed), and the same
+gate-level run with ``--only lock,design,gatesim`` then stopped at
+``rtl/nse_xbar_window.v:209``, where a window checks its accept against its request
+register, which also crosses groups. Every cross-group check of the crossbar's
+modules needs the guard.
 
 Next
 ----
