@@ -306,7 +306,11 @@ The models needed these rules, which the RTL follows:
 - A bank leaves the port of its current offer out of its pick. Without this the cycle
   model finds an offer whose entry has already left the window, and the RTL asserts
   that every offer in flight still has its entry and that the word registered with an
-  offer is that entry's word when the port takes it.
+  offer is that entry's word when the port takes it. These assertions, and those of
+  the windows, bank slices and return paths, hold in functional mode only and are off
+  while ``test_mode`` is high: in test mode the register groups clock on different
+  phases and the lanes' scan chains drive ``greq``, so registers of two groups no
+  longer keep these relations.
 - An entry freed by a head read in cycle h is allocated again from cycle h + 1 at the
   earliest, so a metadata macro never reads and writes one address in one cycle. The
   RTL allocates it from cycle h + 2, because the freed count is registered.

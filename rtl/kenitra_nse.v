@@ -443,6 +443,7 @@ module kenitra_nse (
   nse_xbar u_xbar (
     .group_clk      (group_clk),
     .rst_n          (core_reset_lane_q),
+    .test_mode      (test_mode),
     .greq_valid     (greq_valid),
     .greq_offset    (greq_offset),
     .greq_tag       (greq_tag),

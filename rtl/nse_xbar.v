@@ -8,6 +8,7 @@
 module nse_xbar (
   input [3:0] group_clk,
   input rst_n,
+  input test_mode,
   input [7:0] greq_valid,
   input [87:0] greq_offset,
   input [55:0] greq_tag,
@@ -81,6 +82,7 @@ module nse_xbar (
     nse_xbar_window u_window (
       .clk(group_clk[3 - q / 2]),
       .rst_n(group_rst_n[3 - q / 2]),
+      .test_mode(test_mode),
       .write_valid(greq_valid[q]),
       .write_offset(greq_offset[11*q +: 11]),
       .write_tag(greq_tag[7*q +: 7]),
@@ -239,6 +241,7 @@ module nse_xbar (
     nse_xbar_bank u_slice (
       .clk(group_clk[b / 2]),
       .rst_n(group_rst_n[b / 2]),
+      .test_mode(test_mode),
       .gather_valid(stage_valid[b]),
       .gather_word(stage_word[8*b +: 8]),
       .fill_write(fill_write[b]),
@@ -252,6 +255,7 @@ module nse_xbar (
     nse_xbar_return u_return (
       .clk(group_clk[3 - q / 2]),
       .rst_n(group_rst_n[3 - q / 2]),
+      .test_mode(test_mode),
       .issue_valid(issue_valid[q]),
       .issue_bank(issue_bank[8*q +: 8]),
       .issue_tag(issue_tag[7*q +: 7]),
@@ -273,11 +277,17 @@ module nse_xbar (
     end
   end
 
+  // The checks of this module and of its windows, bank slices and return paths hold
+  // in functional mode only (test_mode low). In test mode the groups clock on
+  // different phases and the lanes' scan chains drive greq, so registers of two
+  // groups, and the requests against the windows, no longer keep these relations.
+  // test_mode reaches nothing else here, so synthesis removes it with the checks.
+
   // An offer in flight still has its entry, the word registered with it is the
   // oldest entry's word when it is accepted, and a bank never offers again the port
   // whose offer it has just had accepted.
   always @(posedge group_clk[0]) begin
-    if (group_rst_n[0] && reset_run[3]) begin
+    if (group_rst_n[0] && reset_run[3] && !test_mode) begin
       assert ((port_offer & ~window_request) == 64'd0);
       assert ((bank_accept & bank_grant) == 64'd0);
       assert ((accept & ~port_offer) == 64'd0);
@@ -291,7 +301,7 @@ module nse_xbar (
 
   for (b = 0; b < 8; b = b + 1) begin : g_check
     always @(posedge group_clk[0]) begin
-      if (group_rst_n[0] && reset_run[3]) begin
+      if (group_rst_n[0] && reset_run[3] && !test_mode) begin
         assert ((offer[8*b +: 8] & (offer[8*b +: 8] - 8'd1)) == 8'd0);
         assert (!stage_valid[b] || (offer[8*b +: 8] != 8'd0));
         for (d = 0; d < 8; d = d + 1) begin

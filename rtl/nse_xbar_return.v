@@ -5,6 +5,7 @@
 module nse_xbar_return (
   input clk,
   input rst_n,
+  input test_mode,
   input issue_valid,
   input [7:0] issue_bank,
   input [6:0] issue_tag,
@@ -72,7 +73,7 @@ module nse_xbar_return (
   // One bank at most may load the return register in a cycle. Two would mean that
   // the return paths of two banks differ in latency.
   always @(posedge clk) begin
-    if (rst_n && reset_run[3]) begin
+    if (rst_n && reset_run[3] && !test_mode) begin
       assert ((read_bank & (read_bank - 8'd1)) == 8'd0);
       assert (read_valid == (read_bank != 8'd0));
     end

@@ -7,6 +7,7 @@
 module nse_xbar_window (
   input clk,
   input rst_n,
+  input test_mode,
   input write_valid,
   input [10:0] write_offset,
   input [6:0] write_tag,
@@ -203,7 +204,7 @@ module nse_xbar_window (
 
   // checks
   always @(posedge clk) begin
-    if (rst_n && reset_run[3]) begin
+    if (rst_n && reset_run[3] && !test_mode) begin
       assert (!write_valid || (free_slot != 8'd0));
       assert ((free_slot & valid) == 8'd0);
       assert ((accept & ~bank_request) == 8'd0);
