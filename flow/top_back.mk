@@ -7,7 +7,7 @@ top_back_SDC   := $(kenitra_nse_SDC)
 TOP_SCRIPTS    := flow/kenitra_nse
 TOP_BACK_TCL   := $(TOP_SCRIPTS)/back.tcl $(TOP_SCRIPTS)/scan_enable.tcl $(TOP_SCRIPTS)/scan_enable_tree.tcl \
                   $(TOP_SCRIPTS)/test_balance.tcl \
-                  $(TOP_SCRIPTS)/group_trunks.tcl
+                  $(TOP_SCRIPTS)/group_trunks.tcl $(TOP_SCRIPTS)/placement_plan.tcl
 
 # Lane views
 # The stages time the lanes by the views in this folder, slow at SS and fast
@@ -27,9 +27,10 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/nse_lane_slow.lib $(TOP_LANE_VIEWS)/nse_
 # taps each (group_trunks.tcl), and the clock nets route on M6 and M7, which
 # took the skew inside the groups on the global route from 81 to 185 ps down
 # to 31 to 98 ps (runs/top_tree_trials.rst). TRUNK_SLICE_WIDTH (um) cuts a
-# slice that reaches further along x into taps of their own.
+# slice that reaches further along x into taps of their own, and a trunk hop
+# longer than TRUNK_HOP_MAX um gets repeaters (group_trunks.tcl).
 TOP_CTS_SETTINGS := CTS_MAX_SLEW=55 CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=15 \
-                    TRUNK_SLICES=8 TRUNK_SLICE_WIDTH=40 CLOCK_MIN_ROUTING_LAYER=M6 \
+                    TRUNK_SLICES=8 TRUNK_SLICE_WIDTH=40 TRUNK_HOP_MAX=60 CLOCK_MIN_ROUTING_LAYER=M6 \
                     CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
                     CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_PS=10 \
                     CTS_BUFFERS=BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_R,BUFx12_ASAP7_75t_R \
@@ -50,7 +51,7 @@ top_route_SETTINGS  = $(top_back_SETTINGS) GRT_ADJUSTMENTS=M2:0.25,M3:0.25,M4:0.
                       GRT_ITERATIONS=10 GRT_WIRE_SCALE=1.5 GRT_HOLD_ROUNDS=3 GRT_BALANCE_STEP=33 SHIFT_SDC=flow/sdc/kenitra_nse_shift.sdc
 
 $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
-  $(TOP_SCRIPTS)/global_route.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/placement_plan.tcl $(TOP_SCRIPTS)/cut_demand.tcl \
+  $(TOP_SCRIPTS)/global_route.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/cut_demand.tcl \
   $(TOP_SCRIPTS)/scan_hold.tcl flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/6_cts.odb $(TOP_LANE_VIEW_FILES)))
 

@@ -4,6 +4,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/back.tcl
 source [file dirname [info script]]/group_trunks.tcl
+source [file dirname [info script]]/placement_plan.tcl
 source [file dirname [info script]]/scan_enable_tree.tcl
 load_top $::env(BUILD_DIR)/5_3_stitch.odb 0
 

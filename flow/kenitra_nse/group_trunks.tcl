@@ -33,8 +33,10 @@ proc trunk_net { name } {
   return $net
 }
 
-# Trunk over taps sorted by x, {inst x}: returns the input of its root
-proc trunk_level { group taps master y level } {
+# Trunk over taps sorted by x, {inst x}: returns the input of its root. The
+# root stands at root_x where one is given, clamped to the taps' extent, and
+# every other trunk buffer at the middle of its taps.
+proc trunk_level { group taps master y level { root_x "" } } {
   if { [llength $taps] == 1 } {
     return [[lindex $taps 0 0] findITerm A]
   }
@@ -42,6 +44,9 @@ proc trunk_level { group taps master y level } {
   set left [lrange $taps 0 [expr { $half - 1 }]]
   set right [lrange $taps $half end]
   set x [expr { ([lindex $left 0 1] + [lindex $right end 1]) / 2 }]
+  if { $level == 0 && $root_x != "" } {
+    set x [expr { min(max($root_x, [lindex $taps 0 1]), [lindex $taps end 1]) }]
+  }
   set index [incr ::trunk_count]
   set buffer [trunk_buffer "clktrunk_${group}_$index" $master $x $y]
   set net [trunk_net "clknet_trunk_${group}_$index"]
@@ -78,6 +83,61 @@ proc trunk_pieces { members max_width } {
   }
   concat [trunk_pieces [lrange $members 0 [expr { $cut - 1 }]] $max_width] \
     [trunk_pieces [lrange $members $cut end] $max_width]
+}
+
+# Repeaters on the trunk's long hops
+# On the routed top of runs/top_route_11.rst the trunk hops of groups 0 and 3
+# ran 110 to 141 um unbuffered and took about 100 ps each at SS, and 78 ps
+# at FF, being mostly wire, while the other groups' cell-built latency fell
+# by 45% at FF: the groups met at SS and stood 40 ps apart at FF (363 to
+# 403 ps on the global route). Every hop longer than TRUNK_HOP_MAX um gets
+# repeaters of the trunk's master at equal steps on the straight line between
+# its ends, kept in the band (between the lanes' top and the bank row) so
+# that none lands on a macro.
+proc trunk_repeat { group master hop_max lane_top row_bottom } {
+  set block [ord::get_db_block]
+  set added 0
+  set nets {}
+  foreach net [$block getNets] {
+    if { [string match "clknet_trunk_${group}_*" [$net getName]] } {
+      lappend nets $net
+    }
+  }
+  set margin [expr { round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+  set y_low [expr { $lane_top + $margin }]
+  set y_high [expr { $row_bottom - $margin }]
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [trunk_center $driver] x0 y0
+    foreach load [$net getITerms] {
+      if { $load == $driver } {
+        continue
+      }
+      lassign [trunk_center $load] x1 y1
+      set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+      set steps [expr { int(ceil(double($distance) / $hop_max)) }]
+      if { $steps < 2 } {
+        continue
+      }
+      # Chain from the load back to the driver
+      set input $load
+      for { set step [expr { $steps - 1 }] } { $step >= 1 } { incr step -1 } {
+        set x [expr { round($x0 + ($x1 - $x0) * double($step) / $steps) }]
+        set y [expr { round($y0 + ($y1 - $y0) * double($step) / $steps) }]
+        set y [expr { min(max($y, $y_low), $y_high) }]
+        set index [incr ::trunk_count]
+        set buffer [trunk_buffer "clktrunk_${group}_r$index" $master $x $y]
+        set hop_net [trunk_net "clknet_trunk_${group}_r$index"]
+        $input disconnect
+        $input connect $hop_net
+        [$buffer findITerm Y] connect $hop_net
+        set input [$buffer findITerm A]
+        incr added
+      }
+      $input connect $net
+    }
+  }
+  return $added
 }
 
 # Taps and trunk under each net; returns the tap nets. Each of SLICES slices
@@ -135,17 +195,30 @@ proc build_group_trunks { nets slices master_name } {
     }
 
     # Trunk at the median height of the group, driven from a buffer beside
-    # the mux: the mux alone gave the root's input 150 ps of slew
-    set root [trunk_level $group $taps $master [trunk_median $ys] 0]
+    # the mux: the mux alone gave the root's input 150 ps of slew. The root
+    # stands at the mux's x: at the middle of the taps, groups 0 and 3, whose
+    # muxes stand at the die's ends, ran 141 and 122 um from the drive to the
+    # root and 110 um back to the far half (runs/top_route_11.rst), so their
+    # latest taps sat 250 um of wire from the mux, against about 170 and 135 um
+    # straight to the far half's middle. The near half's taps are then
+    # brought to the far half's by the tap balance.
     set mux [$net getFirstOutput]
     lassign [trunk_center $mux] x y
+    set root [trunk_level $group $taps $master [trunk_median $ys] 0 $x]
     set driver [trunk_buffer "clktrunk_${group}_drive" $master $x $y]
     set driven [trunk_net "clknet_trunk_${group}_drive"]
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $driven
     $root connect $driven
+    set repeaters 0
+    if { [info exists ::env(TRUNK_HOP_MAX)] && $::env(TRUNK_HOP_MAX) > 0 } {
+      lassign [plan_band_edges [ord::get_db_block]] lane_top row_bottom
+      set hop_max [expr { round($::env(TRUNK_HOP_MAX) * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+      set repeaters [trunk_repeat $group $master $hop_max $lane_top $row_bottom]
+    }
     puts "Group trunk [$net getName]: [llength $sinks] sinks in [llength $taps] taps over $slices slices:\
-      [lmap piece $pieces { llength $piece }] sinks a tap"
+      [lmap piece $pieces { llength $piece }] sinks a tap, $repeaters repeaters on hops over\
+      [expr { [info exists ::env(TRUNK_HOP_MAX)] ? $::env(TRUNK_HOP_MAX) : 0 }] um"
     incr group
   }
   return $tap_nets
