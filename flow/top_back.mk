@@ -153,9 +153,27 @@ $(eval $(call openroad_stage,top-eco-hold,top-eco,top_hold,8_3_eco_hold, \
   flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/8_2_eco_vt.odb $(TOP_LANE_VIEW_FILES)))
 
+# Slew ECO on the routed database (eco_slew.tcl)
+# The driver of each net with an input pin over the slew limit at SS moves
+# to the super-low Vt flavour, which keeps every wire; hold at FF keeps the
+# setup ECO's floor. ECO_SLEW_PASSES passes at most.
+top_slew_SETTINGS := $(top_route_SETTINGS) ECO_HOLD_FLOOR=5 ECO_SLEW_PASSES=3
+top_slew_ENV      := env BUILD_DIR=$(top_back_BUILD) SDC_FILE=$(top_back_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+                     $(top_slew_SETTINGS)
+
+.PHONY: top-eco-slew
+top-eco-slew: top-eco
+	@$(STAGE) top_slew:8_2b_eco_slew $(top_back_BUILD)/stamps/8_2b_eco_slew $(top_back_BUILD)/logs/8_2b_eco_slew.log \
+	  "$(top_back_BUILD)/8_2b_eco_slew.odb" \
+	  "$(TOP_SCRIPTS)/eco_slew.tcl $(TOP_BACK_TCL) $(FLOW_SCRIPTS)/load.tcl $(top_back_SDC) \
+	   $(top_back_BUILD)/1_synth.kit.tcl $(top_back_BUILD)/8_2_eco_vt.odb $(TOP_LANE_VIEW_FILES)" \
+	  "$(top_slew_SETTINGS)" \
+	  bash -c "$(top_slew_ENV) ECO_STEP=decide $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl && \
+	           $(top_slew_ENV) ECO_STEP=apply $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl"
+
 # Final database, DEF, netlist and SPEF
-$(eval $(call openroad_stage,top-final-db,top-eco,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/8_2_eco_vt.odb $(TOP_LANE_VIEW_FILES)))
+$(eval $(call openroad_stage,top-final-db,top-eco-slew,top_detail,9_final, \
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp
