@@ -425,6 +425,24 @@ test modes at the SS, TT and FF corners. This 10 ps is a budget between the two
 levels: the partition's shift and capture SDC and the top's check carry the same
 figure, and a change to one changes the other.
 
+Top clock trees
+~~~~~~~~~~~~~~~
+
+Each of the four register groups of the top hangs on its group mux. Its registers are
+cut by x into eight slices of equal count, and a slice wider than 40 um into pieces
+no wider, each with a tap buffer at its registers' median place. The taps hang on a
+binary trunk of buffers along the group's median height, whose root stands at the
+mux's x and whose other buffers stand at the middle of their taps; a trunk hop longer
+than 60 um gets repeaters along it, in the band. The tree builder builds only the
+trees under the taps, and each bank gets a buffer beside its clock pin, fed from its
+group's tree. The taps of a group are brought to its latest tap, and then the groups
+and the lanes' clock pins to the latest of them, by delay buffers at the taps and at
+the muxes' inputs, first on the placement estimate and again on the global route's.
+The ring clock's four groups take the tree builder's trees directly, without
+trunks, and are balanced alike. The paths
+from the phase gates to the muxes' test inputs are balanced in capture at SS, in both
+stages.
+
 Modes
 ~~~~~
 
