@@ -602,7 +602,10 @@ so the bank output buses run on M6 over the bank row, with their repeaters in th
 between banks, and drop on M7 to one return mux per port beside each lane. The flow
 places each lane's return logic in a box of the band over the lane's return pins. The core's
 M6 straps stay out of the bank row, and the band keeps the requests and control.
-Descriptor and fill wires come down through the gaps between banks. Partitions route
+Descriptor and fill wires come down through the gaps between banks. Each ``descK_``
+port enters a two-entry register slice with registered ready, whose data registers
+load whenever their entry is free, so that ``descK_valid`` reaches only the slice's
+three control registers and each data pin one mux. Partitions route
 to M6 and the top to M7. The utilization figure is (standard cells + macros) / core
 area.
 

@@ -91,13 +91,22 @@ top's flow figures come from OpenROAD's own estimates, not from sign-off.
 
 The RTL was frozen at commit cd4f22b (`rtl/` and `models/` as of that commit). A later
 RTL change needs a reason from a report, a review finding or a failing test, named in
-its commit. One change followed: the top's allocator in two stages (213bb77, with the
-review's fixes in 9b30f02), because the sign-off setup report of
+its commit. Three changes followed. First, the top's allocator in two stages (213bb77,
+with the review's fixes in 9b30f02), because the sign-off setup report of
 `runs/top_route_9.rst` (func, SS) showed the allocator's data at 909 ps from
 `u_xbar.g_window[3].u_window.bank_request[2]` to `u_xbar.g_window[5].u_window.issue_tag[0]`,
 more than the period leaves even with the groups' clocks balanced: 1,000 ps less 30 ps
 of uncertainty, 24 ps of setup time and about 59 ps of derate on two clock paths of
-about 680 ps that share only the `clk` port's first buffer, about 887 ps. The partition's RTL is unchanged.
+about 680 ps that share only the `clk` port's first buffer, about 887 ps. Second, the
+crossbar's assertions off while `test_mode` is high (06b9999), because the partition's
+gate-level capture run stopped on `rtl/nse_xbar.v:298` for every seed
+(`runs/top_route_11.rst`). Third, the descriptor slice's data registers load whenever
+their entry is free, without regard to `descK_valid` (`rtl/nse_desc_slice.v`), because
+the sign-off setup report of `runs/top_route_11.rst` (func, SS) put the worst path,
+-33.5 ps, from `desc0_valid` through that valid's enable fanout of 128 registers into
+`u_desc_slice0.u_skid.out_data[35]`, while the capture-mode hold report (FF) put
+`desc3_data[23]` into `u_desc_slice3.u_skid.spare_data[23]` at -36.2 ps, and hold cells
+on those pins have no setup left. The partition's RTL is unchanged.
 
 ## Layout of the repository
 
