@@ -374,8 +374,11 @@ views should do the same or time those paths flat. On the routed top of
 hold at FF from -5.4 to -8.2 ps (2 to 116 endpoints, lane tuple outputs straight to
 the ports); its figures are in ``runs/top_route_9.rst``. The first routed top with the
 derate (``runs/top_route_10.rst``) missed output hold by 9.3 ps in shift at FF on 85 of
-lane 3's tuple outputs, which reach the south ports with no top cell between, so the
-tuple ports' hold budget must be raised inside the partition.
+lane 3's tuple outputs, which reach the south ports with no top cell between, and
+route 11 by 14.9 ps on 153 of them; in ``runs/top_route_12.rst``, with the group
+trunks repeated, output hold passes in both test modes. The margin of those ports
+depends on where the top's clock puts each lane's pins against its phase's registers,
+so a raised hold budget inside the partition is still the robust fix.
 
 Both levels' Liberty views rest on func mode. At the top ``test_mode`` is 0 and the
 registered scan enable holds every scan mux and gate test enable off, so the top's

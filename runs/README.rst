@@ -35,6 +35,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`top_route_9`                  sign-off    -74.6     -1,992   -32.8   44        54     4,596 um2
 :doc:`top_route_10`                 sign-off    -31.0     -161     -28.1   37        2      4,593 um2
 :doc:`top_route_11`                 sign-off    -33.5     -59      -36.2   266       18     4,649 um2
+:doc:`top_route_12`                 sign-off    -12.3     -21      -34.8   131       5      4,689 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs

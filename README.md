@@ -9,53 +9,44 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ![partition, routed](runs/pictures/lane_route_2.png)
 
-The design is **not signed off**. The partition's layout gave SIGNOFF PASS at 1bc791c
-(`runs/lane_budget_signoff.rst`). Run again on 388d95e, with the two-stage allocator in
-the top's RTL, its sign-off fails on one item: the capture test of its gate-level runs
-stops on a new allocator assertion that compares registers of different clock groups,
-which does not hold in test mode (`runs/top_route_11.rst`). With the RTL
-before the allocator change, the top was taken from its floorplan to GDS with taps no
-wider than 40 um, the core grid's M5 straps ended clear of the lanes' top-edge pins,
-the lanes' two test-clock pins brought within 4 ps, thirteen detailed-route passes
-and the lanes' clock-to-output arcs derated early by 0.86 (`runs/top_route_10.rst`,
-stages at 550f5b0). Its sign-off fails on slack and clocks as run: the clock
-check's pending row no longer has a miss under it and is removed, and output hold,
-which the derate brings in, had no row. Against the run before
-(`runs/top_route_9.rst`):
+The design is **not signed off**. The partition's layout gives SIGNOFF PASS
+(`runs/lane_budget_signoff.rst`, layout of 1bc791c), also when run again on 06b9999,
+the RTL with the two-stage allocator and the crossbar's checks off in test mode (29
+passed). The top was taken from synthesis to GDS at b468543 (`runs/top_route_12.rst`)
+with group clock trunks whose root stands at the mux and whose hops over 60 um get
+repeaters, a slew ECO by flavour swap on the routed database, and more hold margin at
+the lanes' scan hops. Its sign-off fails as run only on pending rows that no longer had
+a miss under them (output hold, clock-pin slew and capacitance, which now pass); those
+rows are removed, so every miss of the run is on the pending list. Against route 11
+(`runs/top_route_11.rst`):
 
-- router violations 45 (357), DRC markers 2 (54), LVS shorts 8 (38), all in lane 2's
-  return box; the global route took 16.5 minutes (33);
-- setup at SS is -31.0 ps on 12 endpoints (-74.6 ps on 106), now mostly port paths
-  into the descriptor skid registers;
-- hold misses in func at FF by 11.5 ps, in shift at FF by 15.6 ps (lane request
-  outputs into the windows, with the derate), and in capture by 13.6, 16.0 and
-  28.1 ps at SS, TT and FF; output hold misses by 9.3 ps in shift at FF, mostly on
-  lane 3's tuple outputs, which have no top cell before the ports;
-- clock-pin slew passes (54.0 ps at TT, limit 60); slew pins 17 at SS (8);
-- static IR 1.73% in func and 1.43% in shift (worst of both rails), limit 2.0%;
-- the top's shift simulation passes all 157 checks and the lane clock-port check
-  passes (6.5 ps at SS, budget 10 ps); flat timing fails, with hold at FF down to
-  -50.7 ps on a scan hop from lane 0 into a top skid register, which the views with
-  the 0.86 derate read as -11.5 ps.
+- router violations 17 (133), DRC markers 5 (18), LVS shorts 2 (26), all but two in
+  the pin column west of bank 4; global-route overflow 131 after repair (266);
+- setup at SS -12.3 ps on 9 endpoints (-33.5 ps on 8): desc1 port paths into the
+  descriptor slice and `tup2_ready`;
+- hold in func -3.1, -6.4 and -5.6 ps at SS, TT and FF (met, met, -10.7), in shift
+  -14.4, -11.2 and -19.1 ps, in capture -34.8, -19.1 and -19.1 ps (-34.4, -20.0,
+  -36.2), mostly `desc1_valid` paths through the descriptor slice's enable and, at FF,
+  one scan hop between two top segments; output hold passes (-14.9 ps);
+- the groups' clock means on the global route, before the balance, lie within 11 ps
+  at SS and 13 ps at FF (58 and 66 ps); clock-pin slew passes at 45.1 ps (106.2);
+- 14 slew pins at SS and 4 at TT and FF, loads of drivers already super-low Vt and
+  outputs of hold cells; capacitance passes;
+- static IR 1.91% in func and 1.43% in shift (worst of both rails), limit 2.0%;
+- own checks: layout figures, lane port buffers, the shift simulation (157 of 157),
+  the four-state check on the final netlists and the lane clock-port check (7.0 ps at
+  SS) pass; flat timing fails (setup -21.7 ps, hold down to -56.2 ps in capture at SS,
+  on the desc port paths that 86f9cc1 changes).
 
-The RTL since 2947055 allocates in two stages (offer and acceptance), after the
-sign-off setup report of `runs/top_route_9.rst` showed 909 ps of allocator data
-against about 887 ps that the period leaves once the 5% derate falls on the groups'
-separate trees (see RTL freeze below). It passes the bench (8000 tuples per 1,000
-cycles, gather latency 10) and had a design review (`doc/design_review.rst`, A1 to
-A6). Its first routed top (`runs/top_route_11.rst`, the flow of route 10) has no
-allocator path between groups among its misses: setup -33.5 ps on 8 endpoints, mostly
-port paths into the skid registers and three offer-stage paths. It routes worse, since
-the offer stage raised the bank row's demand between banks: 266 global-route
-overflow, 133 router violations, 26 LVS shorts, 18 DRC markers. Hold at FF is -10.7 ps
-in func, -13.6 ps in shift and -36.2 ps in capture, output hold -14.9 ps in shift,
-and the clock-pin slew check fails at 106.2 ps on 5 fill-slice pins. `signoff/pending`
-lists the misses of this run.
+After that run, 86f9cc1 lets the descriptor slice's data registers load without regard
+to the port's valid, which then reaches 3 registers instead of 131. It passes the
+bench, coverage, the mutants and the partition's gate-level runs, and a trial to the
+balance stage took the setup TNS there from -3,974 to -481 ps; it has not been routed.
 
 `make signoff` has not yet run from a clean checkout on this flow; the last clean
 rebuild is that of 438509f (`runs/clean_signoff.rst`).
 
-![top, routed in runs/top_route_11.rst](runs/pictures/top_route_11.png)
+![top, routed in runs/top_route_12.rst](runs/pictures/top_route_12.png)
 
 ## Targets
 
@@ -73,16 +64,16 @@ rebuild is that of 438509f (`runs/clean_signoff.rst`).
 | Partition hold, routed, shift and capture | 0 | +6.6 ps at FF, +21.0 ps at TT (10 ps clock-port budget) | same |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | same; shift workload run with `-D workload=shift` |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | same |
-| Top setup slack, routed, every mode and corner | 0 | -31.0 ps at SS in func (12 endpoints); every other mode and corner meets | `runs/top_route_10.rst`, flow of 550f5b0 |
-| Top setup slack, global route, SS | 0 | -58.4 ps after the balance stage (-62.6 ps before it, on the same estimate) | same |
-| Top hold, routed | 0 | func +10.6 ps at SS, -1.3 ps at TT, -11.5 ps at FF; shift +9.8 ps at SS, +0.1 ps at TT, -15.6 ps at FF; capture -13.6 ps at SS, -16.0 ps at TT, -28.1 ps at FF; output hold -9.3 ps in shift and -2.5 ps in capture at FF | same |
-| Top hold buffers | under 10% of cell area | 3.40% (1,538 buffers, flow's final report) | same |
-| Top global route overflow | 0 | 37 after repair | same |
-| Top detailed route | no violation | 45 router violations after 13 passes | same |
-| Top static IR, func and shift workloads | at most 2.0% | 1.73% and 1.43% (sign-off's worst of both rails) | same (shift with `-D workload=shift --only power,ir`) |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.5 ps at SS, 5.0 ps at TT, 3.8 ps at FF (10.1 ps at SS in `runs/top_route_9.rst`) | `runs/top_route_10.rst`, `make clock-skew` |
+| Top setup slack, routed, every mode and corner | 0 | -12.3 ps at SS in func (9 endpoints); every other mode and corner meets | `runs/top_route_12.rst`, b468543 |
+| Top setup slack, global route, SS | 0 | -66.3 ps after the balance stage (-97.1 ps before it, on the same estimate) | same |
+| Top hold, routed | 0 | func -3.1 ps at SS, -6.4 ps at TT, -5.6 ps at FF; shift -14.4, -11.2 and -19.1 ps; capture -34.8, -19.1 and -19.1 ps; output hold met in shift and capture | same |
+| Top hold buffers | under 10% of cell area | 3.87% (1,785 buffers, flow's final report) | same |
+| Top global route overflow | 0 | 131 after repair | same |
+| Top detailed route | no violation | 17 router violations after 13 passes | same |
+| Top static IR, func and shift workloads | at most 2.0% | 1.91% and 1.43% (sign-off's worst of both rails) | same (shift with `-D workload=shift --only power,ir`) |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 7.0 ps at SS, 4.5 ps at TT, 3.2 ps at FF | `runs/top_route_12.rst`, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS at 1bc791c, SIGNOFF FAIL on 388d95e (gatesim capture test, an allocator assertion that does not hold in test mode, 28 passed); top SIGNOFF FAIL as run, 23 passed, failed on slack (output hold, no row then) and clocks (a row with no miss, now removed), open on routing, DRC, LVS, electrical and record; with the two-stage allocator SIGNOFF FAIL, 22 passed, failed on clocks, electrical and levels (the partition's report older than the RTL change), open on routing, DRC, LVS, slack and record | `runs/lane_budget_signoff.rst`; `runs/top_route_10.rst`; `runs/top_route_11.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS at 1bc791c and again on 06b9999 (29 passed); top SIGNOFF FAIL as run, 23 passed, failed on slack, clocks and electrical only through pending rows with no miss left under them (output hold, clock-pin slew, capacitance; removed), open on routing, DRC, LVS and record | `runs/lane_budget_signoff.rst`; `runs/top_route_12.rst` |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -159,53 +150,47 @@ content of its inputs changes.
 ## Closed and open
 
 Closed: the specification and its review table, the reference and protocol models,
-the RTL of both levels (frozen), the bench with both locked goals met on the RTL,
+the RTL of both levels (frozen, with the three changes under RTL freeze), the bench with both locked goals met on the RTL,
 coverage in CI, mutants, the constraints of every mode, and the partition: routed to
-GDS with SIGNOFF PASS in its whole sign-off run (28 checks, `runs/lane_budget_signoff.rst`),
+GDS with SIGNOFF PASS in its whole sign-off run (28 checks, `runs/lane_budget_signoff.rst`;
+29 passed again on 06b9999, `runs/top_route_12.rst`),
 including hold in shift and capture since the clock-port budget between the levels
 became 10 ps, and its shift simulation on the final netlist (48 checks). At the top,
 equivalence and the RTL comparison now pass (the lanes' scan inputs that the stitch
 rewires are held at 0 beside the scan enable pins), the eight chains differ by one
-flop (2,375 and 2,376, `doc/scan.rst`), and the hand-off views are built by `make
-views`.
+flop (2,375 and 2,376, `doc/scan.rst`), the hand-off views are built by `make
+views`, and in `runs/top_route_12.rst` the clock checks (clock-pin slew, port skew),
+output hold, capacitance, static IR of both workloads and the lane clock-port check
+pass.
 
 Open, in the order the next work takes them (each with its figure in
 `signoff/pending` or in the run records):
 
-- The top (`runs/top_route_10.rst`, flow of 550f5b0). Sign-off fails on slack and
-  clocks as run, and every miss is now on the pending list.
-- The allocator's new checks in `rtl/nse_xbar.v` compare registers of different clock
-  groups on `group_clk[0]` and fail in test mode, in the partition's gate-level
-  capture run (`nse_lane:gatesim` in `signoff/pending`); they must be limited to
-  functional mode, and the partition signed off again.
-- The two-stage allocator (2947055), routed in `runs/top_route_11.rst`: its offer
-  stage's cells raised the bank row's traffic between banks, so where they sit is
-  the next placement question, and its sign-off fails clock-pin slew (5 pins) and one
-  capacitance pin that route 10 did not have.
-- Setup at SS, -31.0 ps on 12 endpoints: port paths into `u_desc_slice2`'s skid
-  registers, whose tree stands 100 ps (derated) before the port budget's reference
-  register and which the test-mode hold repair gave two delay cells, four allocator
-  paths into `issue_tag`, and four lane port paths.
-- Hold at FF: the lanes' `greq` outputs into the windows' entry registers (-11.5 ps in
-  func, -15.6 ps in shift), timed with the lanes' arcs derated early by 0.86; capture
-  hold on the descriptor skid registers fed by the `desc` ports (-13.6, -16.0 and
-  -28.1 ps at SS, TT and FF). The skid registers come early in func and late in
-  capture against the reference register, so their place in the trees is the cause
-  to work on.
-- Output hold at the south ports (-9.3 ps in shift at FF, 85 of lane 3's tuple outputs
-  and the 9 `ring_out` registers; -2.5 ps in capture at FF): the tuple ports have no
-  top cell, so their budget must be met inside the partition.
-- Flat timing (`make flat-timing`): hold at FF -50.7 ps in func (lane 0's chain end
-  into `u_desc_slice0`'s skid register, a scan hop), -46.6 ps in shift and -47.3 ps in
-  capture (`desc3` port paths into the skid registers); setup -18.4 ps at SS. The
-  scan hops between the lanes and the top's segments need their hold margin from
-  flat timing, since a view's one arc cannot hold each lane register's place in the
-  lane's tree.
-- Routing: 45 router violations, 8 LVS shorts and 2 DRC markers, all in lane 2's
-  return box (x = 163 to 180 um, y = 133 to 138 um). The detailed route's passes after
-  the eighth take 8 to 13 minutes each.
-- Slew at SS: 17 pins (worst 412.7 ps) on four-load nets across 88 to 129 um of the
-  band from one BUFx4 or BUFx5, which a stronger driver does not mend.
+- The top (`runs/top_route_12.rst`, b468543): every miss of its sign-off is on the
+  pending list.
+- The descriptor slice of 86f9cc1 in a routed run. In its trial to the balance stage
+  the worst setup paths are two of bank 0's `stage_word` registers (-48.3 ps) and desc
+  port paths that took hold cells (-35.9 ps): the port budget's reference register
+  and the slices' registers stand on different groups, which the balance leaves up to
+  31 ps apart at SS since a balance buffer is 32 ps, and the hold repair at FF fills
+  the now short port paths with delay cells that cost setup at SS.
+- Setup at SS, -12.3 ps on 9 endpoints: desc1 port paths into `u_desc_slice1`'s skid
+  registers and `tup2_ready` into lane 2.
+- Hold: `desc1_valid` paths through the slice's enable (-34.8 ps in capture at SS),
+  which 86f9cc1 removes, desc0 port paths at FF in func (-5.6 ps), and a scan hop
+  between two top segments at FF (-19.1 ps in shift and capture).
+- Flat timing (`make flat-timing`): hold down to -56.2 ps, all on desc port paths but
+  one `fill_valid` path; setup -21.7 ps on `tup2_ready` into lane 2. Flat timing
+  reads these port paths worse than sign-off, for a cause not yet read.
+- Routing: 17 router violations, 5 DRC markers and 2 LVS shorts, 15 of the violations
+  in the pin column west of bank 4 and the band below it. The offer stages of all
+  eight banks sit together in the bank row between x = 110 and 195 um (placement of
+  `runs/top_route_11.rst`), where the crossbar's traffic meets; the global route's
+  overflow after repair moved between 131 and 285 with the placement of two netlists
+  of the same size.
+- Slew: 14 pins at SS and 4 at TT and FF, loads of drivers already super-low Vt on
+  long band nets and outputs of hold cells, which a flavour swap does not mend: they
+  need repeaters at the global route.
 - Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
   since 3ee37bd such a pin takes a cell only for a hold miss.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
