@@ -70,11 +70,14 @@ $(eval $(call openroad_stage,top-grt,top-cts,top_route,7_grt, \
 # LANE_PIN_FINE_PS is the gap between a lane's two clock pins in capture at SS
 # (ps) that step 2c takes down with faster flavours of the later pin's balance
 # buffers, the super-low Vt above LANE_PIN_FINE_SWITCH ps, the low Vt below.
+# GROUP_FINE_PS is the excess over the earliest group or lane of its clock in
+# func at SS (ps) above which step 2d swaps one of that entry's own B1 balance
+# buffers a round to a faster flavour, with the same switch.
 top_balance_BUILD    := $(top_back_BUILD)
 top_balance_SDC      := $(top_back_SDC)
 top_balance_SETTINGS  = $(top_route_SETTINGS) GRT_SLEW_FRACTION=0.8 GRT_SLEW_LIMIT_PS=320 \
                         HOLD_SRAM_EXTRA_PS=25 HOLD_LANE_HOP_EXTRA_PS=40 \
-                        LANE_PIN_FINE_PS=4 LANE_PIN_FINE_SWITCH=9
+                        LANE_PIN_FINE_PS=4 LANE_PIN_FINE_SWITCH=9 GROUP_FINE_PS=8
 
 $(eval $(call openroad_stage,top-grt-balance,top-grt,top_balance,7_2_grt_balance, \
   $(TOP_SCRIPTS)/grt_balance.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/slew_drivers.tcl \

@@ -187,6 +187,31 @@ delay at SS then costs setup. The skew between the port reference and the slices
 registers stays the cause. The global route's overflow differs with the placement, 131
 and 285 from two netlists of the same size.
 
+Fine group balance, on this run's global route
+----------------------------------------------
+
+Step 2d of the balance stage (``grt_balance.tcl``, ``GROUP_FINE_PS`` = 8) came after
+this run: each group or lane entry more than 8 ps after the earliest of its clock in
+func at SS takes a faster flavour for one buffer of its own mux-input chain (B1, the
+functional input) a round. It ran on this run's ``7_grt.odb`` in a scratch folder with
+the stage's other settings and 8 threads, and was not routed:
+
+===============================  ======================  ======================
+Figure                           This run                With step 2d
+===============================  ======================  ======================
+clk groups and lanes, SS         667.0 to 699.0 ps       664.2 to 684.2 ps
+ring groups and lanes, SS        645.5 to 667.7 ps       642.6 to 650.1 ps
+Setup at SS, before hold cells   -66.3 ps, TNS -3,924    -51.2 ps, TNS -1,959
+Setup at SS, stage's end         -66.3 ps, TNS -3,974    -51.2 ps, TNS -2,003
+Hold at FF, stage's end          +9.2 ps                 +10.0 ps
+Hold buffers                     592                     603
+===============================  ======================  ======================
+
+15 buffers took the super-low Vt flavour in four rounds. Groups 0 and 3 stay 18 and
+20 ps over the earliest entry, since their B1 chains have no buffer of the regular
+flavour left (group 3's one, ``clkbuf_balance_395``, was swapped in the first round). The worst setup paths are still lane 1's desc port paths
+into ``u_desc_slice1``, 15 ps better.
+
 Next
 ----
 

@@ -12,10 +12,14 @@
 #   2. brings the groups and the lanes of each clock to the latest of them,
 #      with buffers on the clock muxes' functional inputs (B1), which the
 #      test modes do not pass,
+#   2d. trims what whole buffers leave there, with faster flavours of the
+#      later entries' own B1 buffers,
 #   2a. brings the groups and the lanes to the latest of them in capture,
 #      with buffers on the muxes' test inputs (A1),
 #   2b. brings each lane's two clock pins together in the test modes, with
 #      buffers on the earlier pin's mux test input (A1),
+#   2c. trims what whole buffers leave between a lane's two pins, with
+#      faster flavours of the later pin's own A1 buffers,
 #   3. gives drivers near the slew limit a stronger cell,
 #   4. gives every endpoint still under the hold margin at SS or FF in func,
 #      shift or capture delay cells at its pin (repair_test_hold).
@@ -133,6 +137,19 @@ for { set round 0 } { $round < 3 } { incr round } {
 # A lane's registers see its pin's arrival plus the lane's insertion delay
 # from its view. The groups and the lanes cannot be made earlier, so each
 # clock's target is the latest of them in the first round.
+# {net latency} of a clock's four groups, then its four lanes (the pin's
+# arrival plus the lane's insertion), at SS
+proc clock_entries { names latencies insertion } {
+  lassign $names group_kind lane_kind pin
+  set entries {}
+  foreach net [clock_mux_outputs $group_kind] {
+    lappend entries [list $net [lindex [dict get [tree_latency $net $latencies] slow] 1]]
+  }
+  foreach net [clock_mux_outputs $lane_kind] lane {0 1 2 3} {
+    lappend entries [list $net [expr { [dict get [pin_latency u_lane$lane/$pin] slow] + [dict get $insertion $pin] }]]
+  }
+  return $entries
+}
 set insertion [dict create clk [lane_insertion clk slow] ring_clk [lane_insertion ring_clk slow]]
 set kinds {clk {group_clk lane_clk clk} ring {group_ring lane_ring ring_clk}}
 set targets {}
@@ -141,14 +158,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   set latencies [register_latencies]
   set work {}
   foreach {kind names} $kinds {
-    lassign $names group_kind lane_kind pin
-    set entries {}
-    foreach net [clock_mux_outputs $group_kind] {
-      lappend entries [list $net [lindex [dict get [tree_latency $net $latencies] slow] 1]]
-    }
-    foreach net [clock_mux_outputs $lane_kind] lane {0 1 2 3} {
-      lappend entries [list $net [expr { [dict get [pin_latency u_lane$lane/$pin] slow] + [dict get $insertion $pin] }]]
-    }
+    set entries [clock_entries $names $latencies $insertion]
     if { ![dict exists $targets $kind] } {
       dict set targets $kind [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
     }
@@ -169,6 +179,93 @@ for { set round 0 } { $round < 4 } { incr round } {
     break
   }
   balance_edits $work
+}
+
+# The chain of balance buffers ahead of a clock mux input (A1 in the test
+# modes, B1 in func): each buffer drives only the next one or the mux's pin,
+# so no other pin or mode sees it, and a faster flavour of one changes that
+# input's arrival alone, in place and with no new wire.
+proc mux_input_chain { net pin_name } {
+  set mux NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set mux [$iterm getInst]
+    }
+  }
+  set chain {}
+  set pin [$mux findITerm $pin_name]
+  while { 1 } {
+    set input [$pin getNet]
+    if { $input == "NULL" || [llength [$input getITerms]] != 2 } {
+      break
+    }
+    set driver [$input getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend chain [$driver getInst]
+    set pin [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+proc later_pin_chain { net } {
+  mux_input_chain $net A1
+}
+proc faster_flavour { master suffix } {
+  if { ![regexp {^(.*_ASAP7_75t_)R$} $master -> stem] } {
+    return ""
+  }
+  return $stem$suffix
+}
+
+# 2d. What whole buffers leave between the groups and lanes in func
+# Step 2 adds a buffer only for a gap of more than half a buffer, and a
+# buffer can overshoot by as much: on the route of runs/top_route_12.rst the
+# clk groups ended at 682.7, 678.9, 667.0 and 698.3 ps at SS on this stage's
+# estimate, and the descriptor slice of lane 1, on the earliest group, missed
+# setup from its port, whose budget counts from a register near the mean. An
+# entry (group, or lane registers) more than GROUP_FINE_PS after the earliest
+# entry of its clock takes a faster flavour for one buffer of its mux's B1
+# chain a round, the low Vt for an excess up to LANE_PIN_FINE_SWITCH ps and
+# the super-low Vt above it. B1 carries the functional clock alone, so the
+# test modes' balance is unchanged.
+set group_swaps 0
+if { [info exists ::env(GROUP_FINE_PS)] && $::env(GROUP_FINE_PS) > 0 } {
+  for { set round 0 } { $round < 4 } { incr round } {
+    set latencies [register_latencies]
+    set swaps {}
+    set notes {}
+    foreach {kind names} $kinds {
+      set entries [clock_entries $names $latencies $insertion]
+      set earliest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+      lappend notes "$kind [lmap entry $entries { format %.1f [lindex $entry 1] }]"
+      foreach entry $entries {
+        lassign $entry net value
+        set excess [expr { $value - $earliest }]
+        if { $excess <= $::env(GROUP_FINE_PS) } {
+          continue
+        }
+        set suffix [expr { $excess > $::env(LANE_PIN_FINE_SWITCH) ? "SL" : "L" }]
+        foreach buffer [mux_input_chain $net B1] {
+          set faster [faster_flavour [[$buffer getMaster] getName] $suffix]
+          if { $faster != "" } {
+            lappend swaps $buffer $faster
+            break
+          }
+        }
+      }
+    }
+    balance_note "Group fine round $round (groups, then lane registers, ps at SS): [join $notes {; }]"
+    if { [llength $swaps] == 0 } {
+      break
+    }
+    foreach {buffer faster} $swaps {
+      balance_note "Group fine: [$buffer getName] [[$buffer getMaster] getName] to $faster"
+      $buffer swapMaster [[ord::get_db] findMaster $faster]
+      incr group_swaps
+    }
+    estimate_parasitics -global_routing
+  }
 }
 
 # 2a. Groups and lanes in the test modes
@@ -285,35 +382,6 @@ for { set round 0 } { $round < 3 } { incr round } {
 # faster flavour of the same cell, one buffer a round, swapped in place with
 # no new wire: the low Vt for a gap up to LANE_PIN_FINE_SWITCH ps and the
 # super-low Vt above it, until the gap is under LANE_PIN_FINE_PS.
-proc later_pin_chain { net } {
-  set mux NULL
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set mux [$iterm getInst]
-    }
-  }
-  set chain {}
-  set pin [$mux findITerm A1]
-  while { 1 } {
-    set input [$pin getNet]
-    if { $input == "NULL" || [llength [$input getITerms]] != 2 } {
-      break
-    }
-    set driver [$input getFirstOutput]
-    if { $driver == "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]] } {
-      break
-    }
-    lappend chain [$driver getInst]
-    set pin [[$driver getInst] findITerm A]
-  }
-  return $chain
-}
-proc faster_flavour { master suffix } {
-  if { ![regexp {^(.*_ASAP7_75t_)R$} $master -> stem] } {
-    return ""
-  }
-  return $stem$suffix
-}
 set fine $::env(LANE_PIN_FINE_PS)
 set fine_switch $::env(LANE_PIN_FINE_SWITCH)
 set lane_swaps 0
@@ -352,7 +420,7 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 balance_note "Balance: $tap_buffers tap buffers, $group_buffers mux buffers, $test_buffers test-input\
   buffers for the test modes and $lane_buffers lane test-input buffers of $::env(CTS_BALANCE_BUFFER),\
-  $lane_swaps lane test-input buffers to a faster flavour"
+  $lane_swaps lane test-input buffers and $group_swaps functional mux-input buffers to a faster flavour"
 
 # 3. Drivers near the slew limit
 # The detailed route lengthens some band nets beyond their global route: in

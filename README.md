@@ -171,9 +171,12 @@ Open, in the order the next work takes them (each with its figure in
 - The descriptor slice of 86f9cc1 in a routed run. In its trial to the balance stage
   the worst setup paths are two of bank 0's `stage_word` registers (-48.3 ps) and desc
   port paths that took hold cells (-35.9 ps): the port budget's reference register
-  and the slices' registers stand on different groups, which the balance leaves up to
+  and the slices' registers stand on different groups, which the balance left up to
   31 ps apart at SS since a balance buffer is 32 ps, and the hold repair at FF fills
-  the now short port paths with delay cells that cost setup at SS.
+  the now short port paths with delay cells that cost setup at SS. The balance
+  stage's new step 2d trims the groups with faster flavours of their own buffers; on
+  route 12's global route in a scratch folder it took the clk entries from 32 to 20 ps
+  apart and the stage's setup from -66.3 to -51.2 ps (`runs/top_route_12.rst`).
 - Setup at SS, -12.3 ps on 9 endpoints: desc1 port paths into `u_desc_slice1`'s skid
   registers and `tup2_ready` into lane 2.
 - Hold: `desc1_valid` paths through the slice's enable (-34.8 ps in capture at SS),
