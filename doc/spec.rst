@@ -438,6 +438,9 @@ trees under the taps, and each bank gets a buffer beside its clock pin, fed from
 group's tree. The taps of a group are brought to its latest tap, and then the groups
 and the lanes' clock pins to the latest of them, by delay buffers at the taps and at
 the muxes' inputs, first on the placement estimate and again on the global route's.
+There, a group or lane still more than 8 ps after the earliest of its clock in func
+takes faster flavours of its own functional-input buffers, since a whole buffer moves
+it by about 32 ps.
 The ring clock's four groups take the tree builder's trees directly, without
 trunks, and are balanced alike. The paths
 from the phase gates to the muxes' test inputs are balanced in capture at SS, in both
