@@ -35,8 +35,8 @@ rows are removed, so every miss of the run is on the pending list. Against route
 - static IR 1.91% in func and 1.43% in shift (worst of both rails), limit 2.0%;
 - own checks: layout figures, lane port buffers, the shift simulation (157 of 157),
   the four-state check on the final netlists and the lane clock-port check (7.0 ps at
-  SS) pass; flat timing fails (setup -21.7 ps, hold down to -56.2 ps in capture at SS,
-  on the desc port paths that 86f9cc1 changes).
+  SS) pass; flat timing fails (hold down to -56.2 ps in capture at SS on the desc
+  port paths that 86f9cc1 changes, setup -21.7 ps on `tup2_ready` into lane 2).
 
 After that run, 86f9cc1 lets the descriptor slice's data registers load without regard
 to the port's valid, which then reaches 3 registers instead of 131. It passes the
