@@ -65,7 +65,7 @@ lane-eco-vt: lane-route
 lane-final-db: lane-eco-vt
 	@$(STAGE) lane_back:9_final $(lane_back_BUILD)/stamps/9_final $(lane_back_BUILD)/logs/9_final.log \
 	  "$(addprefix $(lane_back_BUILD)/9_final.,odb def v spef)" \
-	  "$(LANE_SCRIPTS)/final.tcl $(LANE_BACK_TCL) $(FLOW_SCRIPTS)/load.tcl $(lane_back_SDC) \
+	  "$(LANE_SCRIPTS)/final.tcl $(LANE_BACK_TCL) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/hold_cells.tcl $(lane_back_SDC) \
 	   $(lane_back_BUILD)/1_synth.kit.tcl $(lane_back_BUILD)/8_2_eco_vt.odb" \
 	  "$(lane_back_SETTINGS)" \
 	  env BUILD_DIR=$(lane_back_BUILD) SDC_FILE=$(lane_back_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \

@@ -176,7 +176,7 @@ top-eco-slew: top-eco
 
 # Final database, DEF, netlist and SPEF
 $(eval $(call openroad_stage,top-final-db,top-eco-slew,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp

@@ -44,13 +44,8 @@ load_top_constraints 1
 # Reports
 top_timing_summary $reports/9_final.rpt "routed, extracted"
 clock_report $reports/9_final_clocks.rpt
-set hold_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match hold* [$inst getName]] } {
-    lappend hold_buffers $inst
-  }
-}
-hold_buffer_report $reports/9_final.rpt $hold_buffers
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
+hold_buffer_report $reports/9_final.rpt [hold_cells [ord::get_db_block]]
 worst_path_reports $reports/9_final
 report_cell_usage -file $reports/9_final_cells.rpt
 

@@ -27,13 +27,8 @@ foreach scene {slow fast} {
 # Reports
 lane_timing_summary $reports/9_final.rpt "routed, extracted"
 lane_clock_report $reports/9_final_clocks.rpt
-set hold_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match hold* [$inst getName]] } {
-    lappend hold_buffers $inst
-  }
-}
-lane_hold_buffer_report $reports/9_final.rpt $hold_buffers
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
+lane_hold_buffer_report $reports/9_final.rpt [hold_cells [ord::get_db_block]]
 report_checks -path_delay max -scenes slow -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/9_final_setup.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded \

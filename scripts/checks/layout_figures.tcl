@@ -20,9 +20,11 @@ proc area { box } {
   return [expr { double([$box dx]) * [$box dy] }]
 }
 
+source [file join [file dirname [file normalize [info script]]] .. .. flow scripts hold_cells.tcl]
+
 # Counts of one level
-# Taps, fill and decaps are left out of the cells. Hold buffers are the
-# instances that repair_timing -hold makes, which it names hold<number>.
+# Taps, fill and decaps are left out of the cells. Hold cells are those of the
+# flow's one rule (flow/scripts/hold_cells.tcl), which the final reports use.
 proc level_counts { file } {
   if { ![file exists $file] } {
     fail "no database $file"
@@ -51,10 +53,10 @@ proc level_counts { file } {
     if { $vt == "SL" } {
       dict incr counts slvt
     }
-    if { [regexp {^hold\d+$} [$inst getName]] } {
-      if { ![regexp {^(BUF|HB)} $name] } {
-        fail "[$inst getName] is named as a hold buffer but is of $name"
-      }
+    if { [catch { hold_cell_p $inst } hold] } {
+      fail $hold
+    }
+    if { $hold } {
       dict incr counts hold_buffers
       dict set counts hold_area [expr { [dict get $counts hold_area] + $size }]
     }
@@ -109,7 +111,7 @@ verdict [expr { abs($ratio - 1.6) <= 0.08 }] \
   [format "outline %.1f x %.1f um, %.3f:1 (1.6:1 within 5%%)" \
     [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }] $ratio]
 
-# Vt mix and hold buffers of the block
+# Vt mix and hold cells of the block
 # The block counts the top once and the partition four times.
 set total [dict create]
 foreach key {cells slvt cell_area hold_area hold_buffers} {
@@ -117,16 +119,21 @@ foreach key {cells slvt cell_area hold_area hold_buffers} {
 }
 foreach level {nse_lane kenitra_nse block} counts [list $lane $top $total] {
   set slvt [expr { 100.0 * [dict get $counts slvt] / [dict get $counts cells] }]
-  set hold [expr { 100.0 * [dict get $counts hold_area] / [dict get $counts cell_area] }]
-  puts [format "%-11s %7d cells, %6d SLVT (%.1f%%), %5d hold buffers (%.2f%% of cell area)" \
-    $level [dict get $counts cells] [dict get $counts slvt] $slvt [dict get $counts hold_buffers] $hold]
+  dict set hold_pct $level [expr { 100.0 * [dict get $counts hold_area] / [dict get $counts cell_area] }]
+  puts [format "%-11s %7d cells, %6d SLVT (%.1f%%), %5d hold cells (%.2f%% of cell area)" \
+    $level [dict get $counts cells] [dict get $counts slvt] $slvt [dict get $counts hold_buffers] \
+    [dict get $hold_pct $level]]
 }
 set slvt [expr { 100.0 * [dict get $total slvt] / [dict get $total cells] }]
-set hold [expr { 100.0 * [dict get $total hold_area] / [dict get $total cell_area] }]
 puts [format "FIGURE slvt_pct %.1f" $slvt]
-puts [format "FIGURE hold_buffer_area_pct %.2f" $hold]
 verdict [expr { $slvt <= 28.0 }] [format "SLVT %.1f%% of the block's cells (at most 28%%)" $slvt]
-verdict [expr { $hold < 10.0 }] [format "hold buffers %.2f%% of the block's cell area (under 10%%)" $hold]
+# Hold cells at each level and in the block, each under 10% of its cell area
+foreach level {nse_lane kenitra_nse block} {
+  set hold [dict get $hold_pct $level]
+  puts [format "FIGURE hold_cell_area_pct_%s %.2f" $level $hold]
+  verdict [expr { $hold < 10.0 }] [format "hold cells %.2f%% of the %s cell area (under 10%%)" $hold \
+    [expr { $level eq "block" ? "block's" : "$level's" }]]
+}
 
 if { $failures } {
   puts "LAYOUT FIGURES FAIL: $failures targets missed"
