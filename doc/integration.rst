@@ -173,8 +173,9 @@ running and then releases them. A pass over one window then goes as follows.
 
 1. Write ``WIN_BASE`` (hop 0, register 1) over the ring. This also clears the fill
    pointer.
-2. Wait 3 ``ring_clk`` cycles after the packet's last byte, then send up to 1,024 fill
-   beats of two values each, in offset order.
+2. Wait 3 ``ring_clk`` cycles after the rising edge of ``ring_clk`` that takes the
+   packet's last byte, then send up to 1,024 fill beats of two values each, in offset
+   order.
 3. Send each lane's descriptors and neighbor streams. Pad the last word of a block and
    set descriptor bit 63 on its last row.
 4. Take the tuples. Before the next window, read ``STATUS`` (register 4) of every lane

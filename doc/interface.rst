@@ -69,7 +69,8 @@ Port                  Dir   Bits   Meaning
 ``desc_valid``        in    1
 ``desc_ready``        out   1
 ``win_base``          in    32     the window base, core domain
-``clk``, ``ring_clk`` in    1
+``clk``               in    1
+``ring_clk``          in    1
 ``rst_n``             in    1      synchronous core reset, active low
 ``ring_rst_n``        in    1      synchronous ring reset, active low
 ``ring_in_data``      in    8      west edge
@@ -80,6 +81,11 @@ Port                  Dir   Bits   Meaning
 ``scan_out``          out   8      east edge; tied low in the RTL
 ``scan_en``           in    1      the registered scan enable of ``nse_test_ctrl``
 ====================  ====  =====  ===========================================
+
+Each reset acts at the second rising edge of its clock at which it is low and ends at
+the second at which it is high, so ``nbr_ready`` and ``desc_ready`` are high from that
+edge and the first transfer is taken at the next. A transfer taken at the first two
+edges with ``rst_n`` low is discarded.
 
 A gather port carries at most one request and one return a cycle. A return comes 5
 cycles after its request at the earliest. It comes exactly 5 cycles after it when, until
@@ -106,9 +112,10 @@ Reg   Name            Access  Domain  Reset       Meaning
                                                   pointer
 2     ``FILL_PTR``    RO      core    0           next offset that fill writes (even)
 3     ``FILL_BEATS``  RO      core    0           fill beats accepted, wraps at 2^32
-4     ``CONFLICTS``   RO      core    0           cycles in which some window took no
-                                                  offer, though it held a request with
-                                                  no offer in flight a cycle earlier
+4     ``CONFLICTS``   RO      core    0           cycles in which some port took no
+                                                  offer, though a cycle earlier its
+                                                  window held a request for a bank that
+                                                  had no offer to that port in flight
 5     ``SCRATCH``     RW      ring    0           no function
 ====  ==============  ======  ======  ==========  ======================================
 
@@ -118,13 +125,14 @@ Lane (hops 1 to 4)
 ====  ============  ======  ======  =====  ================================================
 Reg   Name          Access  Domain  Reset  Meaning
 ====  ============  ======  ======  =====  ================================================
-0     ``TUPLES``    RO      core    0      tuples emitted, wraps at 2^32
+0     ``TUPLES``    RO      core    0      tuples that moved on ``tup_``, wraps at 2^32
 1     ``ROWS``      RO      core    0      descriptors retired by the decoder, zero-count
                                            rows included
-2     ``MISSES``    RO      core    0      tuples emitted with ``miss = 1``
+2     ``MISSES``    RO      core    0      tuples with ``miss = 1`` that moved on ``tup_``
 3     ``ERRORS``    RO      core    0      overlong varints
 4     ``STATUS``    RO      core    1      bit 0: idle (no descriptor held or in decode,
-                                           gather queue, ROB and output register empty)
+                                           gather queue, ROB and output register empty),
+                                           bits 31:1 read 0
 5     ``SCRATCH``   RW      ring    0      no function
 ====  ============  ======  ======  =====  ================================================
 
@@ -154,9 +162,10 @@ in flight                           new base, and the order is free; values come
                                     the window only when every lane's ``STATUS`` shows
                                     idle.
 A ``WIN_BASE`` write and a fill     The first fill beat of the new window may be sent 3
-beat                                ``ring_clk`` cycles after the packet's last byte was
-                                    on ``ring_in``. A beat sent earlier goes to the old
-                                    pointer or to offset 0, and the order is free.
+beat                                ``ring_clk`` cycles after the rising edge of
+                                    ``ring_clk`` that takes the packet's last byte. A
+                                    beat sent earlier goes to the old pointer or to
+                                    offset 0, and the order is free.
 A ring write and a core read of     The core register changes in one ``clk`` cycle, so a
 one register                        core read sees the old or the new 32-bit value,
                                     never a mix. A ring read returns a snapshot from the
@@ -173,4 +182,6 @@ Resets at the ports
 Each reset's minimum length, and what each does alone, is in the specification.
 While the core is in reset, ``nbrK_ready``, ``descK_ready`` and ``fill_ready`` are low
 and ``tupK_valid`` is 0. While any ring node is in reset, ``ring_in`` takes nothing
-and ``ring_out_valid`` is low.
+and ``ring_out_valid`` is low. A ring reset stops ``ring_in`` and ``ring_out`` from at
+most 4 ``ring_clk`` cycles after ``ring_rst_n`` falls. A packet taken in those cycles
+may or may not take effect.

@@ -332,16 +332,16 @@ the model, but L4 would then have to realign the rest. The design uses
 Clocks, modes and test
 ----------------------
 
-=============================  =========================  ========  ======================
-Clock                          Source                     Period    Modes
-=============================  =========================  ========  ======================
-``clk``                        port ``clk``               1.0 ns    func
-``ring_clk``                   port ``ring_clk``          10 ns     func
-``test_clk``                   port ``test_clk``          2.5 ns    func, shift, capture
-``shift_ph0`` to ``shift_ph3`` phase gates in             10 ns     shift
-                               ``nse_test_ctrl``
-``capture_clk``                all four phase gates       10 ns     capture
-=============================  =========================  ========  ======================
+==============================  =========================  ========  ======================
+Clock                           Source                     Period    Modes
+==============================  =========================  ========  ======================
+``clk``                         port ``clk``               1.0 ns    func
+``ring_clk``                    port ``ring_clk``          10 ns     func
+``test_clk``                    port ``test_clk``          2.5 ns    func, shift, capture
+``shift_ph0`` to ``shift_ph3``  phase gates in             10 ns     shift
+                                ``nse_test_ctrl``
+``capture_clk``                 all four phase gates       10 ns     capture
+==============================  =========================  ========  ======================
 
 The three port clocks are asynchronous to each other. Uncertainty is 30 ps for setup
 and 8 ps for hold on every clock. At the partition, the clock ports carry ``clk`` and
@@ -363,6 +363,7 @@ Lane ``k`` takes phase ``3 - k``. Both of its clock ports are fed from that phas
 through clock muxes that ``test_mode`` selects, so in func the phases never reach a
 functional register. The top's own registers form four groups, one per phase, each
 behind its own pair of clock muxes, and the banks take the clock of their group.
+In test mode no register uses ``clk`` or ``ring_clk``, which may stop.
 
 Scan enable
 ~~~~~~~~~~~
@@ -503,7 +504,9 @@ The core reset pipeline holds each ``ready`` low from at most 4 ``clk`` cycles a
 ``rst_n`` falls. A transfer accepted in those cycles is discarded. Counting the first
 rising edge of ``clk`` at which ``rst_n`` is high as edge 1, ``nbr_ready``,
 ``desc_ready`` and ``fill_ready`` are high from edge 5, so the first transfer is taken
-at edge 6.
+at edge 6. A ring reset stops ``ring_in`` and ``ring_out`` from at most 4 ``ring_clk``
+cycles after ``ring_rst_n`` falls. A packet taken in those cycles may or may not take
+effect.
 
 The lanes' ring nodes leave reset two ``ring_clk`` cycles before the top node. A
 packet cut by a ring reset is then dropped whole, because the top node discards every
