@@ -248,7 +248,8 @@ In test mode each lane runs on one of four phases of ``test_clk``, and the top's
 register groups are spread over the same phases. The phase and chain map, and the
 tester's frame (the start rule for ``test_mode``, when ``scan_en`` and ``scan_in`` may
 change and when ``scan_out`` is valid) are in :doc:`scan`. In function ``test_mode``
-is held low, and ``test_clk``, ``scan_en`` and ``scan_in`` are then ignored.
+is held low, and ``test_clk``, ``scan_en`` and ``scan_in`` are then ignored: the scan
+enable is 0 from power-up, and ``test_clk`` may stay stopped.
 
 Sign-off state
 --------------

@@ -349,15 +349,16 @@ and 8 ps for hold on every clock. At the partition, the clock ports carry ``clk`
 clock defined on both clock ports.
 
 ``nse_test_ctrl`` counts ``test_clk`` modulo 4 and gates it through one clock gate per
-phase. Its counter and registers are not scanned. The counter is held at 0 while
-``test_mode`` is low. After ``test_mode`` rises, rising edges of ``test_clk`` are
-numbered from 1, and frame ``f`` is made of edges 4f + 1 to 4f + 4. In a shift frame,
-phase ``g`` passes edge 4f + 1 + g, which gives four 100 MHz clocks 2.5 ns apart. In a
-capture frame, all four gates pass edge 4f + 1. In a closed frame no gate passes an
-edge. The first frame after ``test_mode`` rises is always closed, and the scan enable
-starts at 0. A capture can then start at frame 1, while a shift takes its own closed
-frame and starts at frame 2. When ``test_mode`` falls, the scan enable goes to 0 at the
-next edge of ``test_clk``.
+phase. Its counter and registers are not scanned. ``test_mode`` low clears the counter
+and the registers at once, with no edge of ``test_clk``, and holds them cleared. After
+``test_mode`` rises, rising edges of ``test_clk`` are numbered from 1, and frame ``f``
+is made of edges 4f + 1 to 4f + 4. In a shift frame, phase ``g`` passes edge 4f + 1 +
+g, which gives four 100 MHz clocks 2.5 ns apart. In a capture frame, all four gates
+pass edge 4f + 1. In a closed frame no gate passes an edge. The first frame after
+``test_mode`` rises is always closed, and the scan enable starts at 0. A capture can
+then start at frame 1, while a shift takes its own closed frame and starts at frame 2.
+When ``test_mode`` falls, the scan enable goes to 0 at once, and from power-up it is 0
+whenever ``test_mode`` is low, with ``test_clk`` running or stopped.
 
 Lane ``k`` takes phase ``3 - k``. Both of its clock ports are fed from that phase
 through clock muxes that ``test_mode`` selects, so in func the phases never reach a
@@ -390,9 +391,10 @@ Starting test mode
 
 The frame must start at a known edge, because the tester changes ``scan_in`` and
 ``scan_en`` against it. The tester runs ``test_clk`` for at least 4 cycles with
-``test_mode`` low, which clears the counter. It then stops ``test_clk`` low, raises
-``test_mode``, waits at least 10 ns and restarts ``test_clk``. The first rising edge
-after the restart is edge 1. ``test_mode`` never changes while ``test_clk`` runs.
+``test_mode`` low, which clears the ``scan_en`` synchronizer. It then stops
+``test_clk`` low, raises ``test_mode``, waits at least 10 ns and restarts
+``test_clk``. The first rising edge after the restart is edge 1. ``test_mode`` never
+changes while ``test_clk`` runs.
 
 Scan chains
 ~~~~~~~~~~~
@@ -468,8 +470,8 @@ Resets
 asserted asynchronously and leaves reset through a two-stage synchronizer at the top.
 The synchronized reset is then pipelined. The top's core logic and the four lanes
 leave reset in the same cycle, so the two sides of the gather ports start together.
-Every register outside the synchronizers resets synchronously, because the ASAP7 scan
-flops have no asynchronous reset.
+Every register outside the synchronizers and the test controller resets synchronously,
+because the ASAP7 scan flops have no asynchronous reset.
 
 A core reset alone clears the decoders, gather queues, ROBs, output registers,
 request windows, allocator, fill pointer, ``WIN_BASE`` and all counters. Rows, gathers

@@ -3,7 +3,9 @@
 // capture pulse on all four at the first edge of a frame. The synchronized scan_en
 // is taken only at the last edge of a frame, and a change of kind closes the next
 // frame, so the registered scan enable settles for a whole frame before it is used.
-// The count and these registers are not scanned. test_mode low clears them.
+// The count and these registers are not scanned. test_mode low clears them at
+// once, without a test_clk edge, so the scan enable is 0 whenever test_mode is
+// low, from power-up on, even with test_clk stopped.
 module nse_test_ctrl (
   input        test_clk,
   input        test_mode,
@@ -23,7 +25,7 @@ module nse_test_ctrl (
   wire       scan_en_sync;
 
   // Frame count
-  always @(posedge test_clk) begin
+  always @(posedge test_clk or negedge test_mode) begin
     if (!test_mode)
       count_q <= 2'd0;
     else
@@ -40,7 +42,7 @@ module nse_test_ctrl (
   // Frame kind, decided at the last edge of each frame
   wire frame_end = (count_q == 2'd3);
 
-  always @(posedge test_clk) begin
+  always @(posedge test_clk or negedge test_mode) begin
     if (!test_mode) begin
       closed_q <= 1'b1;
       scan_enable_q <= 1'b0;

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # CI sequence: sign-off groups that need no layout (coverage among them), the
-# partition to global placement, early sign-off at both levels and the
-# floorplan check.
+# four-state run with test_clk stopped, the partition to global placement,
+# early sign-off at both levels and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,6 +37,7 @@ sustained_unchanged() {
 
 step model-sustained sustained_unchanged
 step top-function signoff run signoff/kenitra_nse.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
+step top-xcheck-stopped make xcheck-rtl-stopped XCHECK_BUILD=build/ci/xcheck
 step lane-function signoff run signoff/nse_lane.toml -j "$threads" --only lock,design --out build/ci/signoff_lane_function
 step lane-gpl make lane-gpl NUM_CORES="$threads"
 step lane-floorplan-check make lane-check-gpl

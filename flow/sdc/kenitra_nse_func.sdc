@@ -23,7 +23,8 @@ foreach register [all_registers -cells] {
   }
 }
 set scan_enable_off [expr {[get_property $scan_enable_pin lib_pin_name] eq "QN" ? 1 : 0}]
-# The registered scan enable is cleared while test_mode is low, so scan muxes and gate test enables stay off.
+# test_mode low holds the scan enable register in its asynchronous clear, so scan muxes and gate test
+# enables stay off. The case analysis on test_mode does not pass through a register, so its output is set here.
 set_case_analysis $scan_enable_off $scan_enable_pin
 
 # Derates

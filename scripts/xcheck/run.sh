@@ -1,11 +1,12 @@
 #!/bin/bash
 # Four-state control check of kenitra_nse in Icarus
-# usage: run.sh OUT_DIR TOP LANE (each rtl or a netlist file)
+# usage: run.sh OUT_DIR TOP LANE [stopped] (TOP and LANE each rtl or a netlist file)
 set -eu -o pipefail
 
 out=$1
 top=$2
 lane=$3
+mode=${4:-running}
 here=$(dirname "$0")
 root=$(cd "$here/../.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -62,8 +63,24 @@ printf '%s\n' "${files[@]}" > "$out/files.txt"
 # Cell models
 python3 "$here/cells.py" "$cell_dir" "$out/cells.v" "${files[@]}"
 
+# Scan enable pins, for the run with test_clk held low
+defines=()
+label=
+if [ "$mode" = stopped ]; then
+  label=", test_clk stopped"
+  netlists=()
+  [ "$top" = rtl ] || netlists+=("$top")
+  [ "$lane" = rtl ] || netlists+=("$lane")
+  python3 "$here/scan_enable_pins.py" "$cell_dir" "$out/scan_enable.svh" ${netlists[@]+"${netlists[@]}"} \
+    || { echo "XCHECK FAIL: scan enable pin list" >&2; exit 1; }
+  defines=(-DTEST_CLK_STOPPED -I "$out")
+elif [ "$mode" != running ]; then
+  echo "XCHECK FAIL: unknown mode $mode" >&2
+  exit 1
+fi
+
 # Build and run
-iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
+iverilog -g2012 ${defines[@]+"${defines[@]}"} -o "$out/xcheck.vvp" -s xcheck_tb \
   "$here/xcheck_tb.sv" "$out/cells.v" "${files[@]}" > "$out/build.log" 2>&1 \
   || { tail -n 30 "$out/build.log" >&2; echo "XCHECK FAIL: build" >&2; exit 1; }
 
@@ -71,7 +88,7 @@ status=0
 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || status=$?
 cat "$out/run.log"
 if [ $status -ne 0 ] || ! grep -qx "XCHECK PASS" "$out/run.log"; then
-  echo "xcheck: top $top, lane $lane failed, log in $out/run.log" >&2
+  echo "xcheck: top $top, lane $lane$label failed, log in $out/run.log" >&2
   exit 1
 fi
-echo "xcheck: top $top, lane $lane passed"
+echo "xcheck: top $top, lane $lane$label passed"

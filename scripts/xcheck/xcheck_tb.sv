@@ -24,12 +24,23 @@ module xcheck_tb;
 
   always #0.5 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
+`ifndef TEST_CLK_STOPPED
   always #1.25 test_clk = ~test_clk;
+`endif
 
   // Ports
   reg          rst_n = 1'b0;
   reg          ring_rst_n = 1'b0;
+`ifdef TEST_CLK_STOPPED
+  // The test_mode strap settles from unknown to 0 at 1 ps, as it does at power-up.
+  // An asynchronous clear sees that fall on silicon, and a flop cleared only at a
+  // test_clk edge stays unknown.
+  reg          test_mode = 1'bx;
+
+  initial #0.001 test_mode = 1'b0;
+`else
   reg          test_mode = 1'b0;
+`endif
   reg          scan_en = 1'b0;
   reg  [7:0]   scan_in = 8'd0;
   wire [7:0]   scan_out;
@@ -311,6 +322,51 @@ module xcheck_tb;
     end
   end
 
+`ifdef TEST_CLK_STOPPED
+  // Scan enable with test_clk stopped
+  // Every lane's scan_en port and the net on every SE pin of the netlists must read 0
+  // from the first cycle on, through both resets and the traffic.
+  `include "scan_enable.svh"
+
+  integer scan_enable_samples = 0;
+  integer scan_enable_errors = 0;
+  integer scan_enable_reports = 0;
+
+  always @(negedge clk) begin : scan_enable_check
+    integer index;
+
+    #0.4;
+    scan_enable_samples = scan_enable_samples + 1;
+    if (scan_enable_signals !== {SCAN_ENABLE_SIGNALS{1'b0}}) begin
+      scan_enable_errors = scan_enable_errors + 1;
+      for (index = 0; index < SCAN_ENABLE_SIGNALS && scan_enable_reports < REPORT_LIMIT; index = index + 1) begin
+        if (scan_enable_signals[index] !== 1'b0) begin
+          scan_enable_reports = scan_enable_reports + 1;
+          $display("xcheck: %0.1f ns %s = %b with test_mode %b, must be 0", $realtime,
+                   scan_enable_name(index), scan_enable_signals[index], test_mode);
+        end
+      end
+    end
+  end
+
+  task automatic finish_scan_enable;
+    integer index;
+    integer bad_signals;
+
+    bad_signals = 0;
+    for (index = 0; index < SCAN_ENABLE_SIGNALS; index = index + 1) begin
+      if (scan_enable_signals[index] !== 1'b0)
+        bad_signals = bad_signals + 1;
+    end
+    $display("xcheck: test_clk stopped, %0d scan enable signals (lane ports and the nets of %0d SE pins) in %0d samples, %0d samples not all 0, %0d signals not 0 at the end",
+             SCAN_ENABLE_SIGNALS, SCAN_ENABLE_SE_PINS, scan_enable_samples, scan_enable_errors, bad_signals);
+    if (scan_enable_samples < CHECK_CYCLES || scan_enable_errors != 0) begin
+      $display("XCHECK FAIL: scan enable not 0 with test_mode low and test_clk stopped");
+      $fatal(1);
+    end
+  endtask
+
+`endif
   // Verdict
   // A run that moved no tuple, no miss or no ring packet did not exercise the qualified outputs,
   // so it fails as well.
@@ -320,6 +376,9 @@ module xcheck_tb;
     total = tuples[0] + tuples[1] + tuples[2] + tuples[3];
     $display("xcheck: %0d cycles checked, %0d samples, tuples per lane %0d %0d %0d %0d, %0d misses, %0d samples of ring_out_valid high",
              checked_cycles, samples, tuples[0], tuples[1], tuples[2], tuples[3], misses, ring_busy);
+`ifdef TEST_CLK_STOPPED
+    finish_scan_enable();
+`endif
     if (tuples[0] == 0 || tuples[1] == 0 || tuples[2] == 0 || tuples[3] == 0 || misses == 0 || ring_busy == 0) begin
       $display("XCHECK FAIL: the traffic did not reach every output");
       $fatal(1);
