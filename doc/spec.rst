@@ -510,7 +510,10 @@ at edge 6. A ring reset stops ``ring_in`` and ``ring_out`` from at most 4 ``ring
 cycles after ``ring_rst_n`` falls. A packet taken in those cycles may or may not take
 effect.
 
-The lanes' ring nodes leave reset two ``ring_clk`` cycles before the top node. A
+The lanes' ring nodes leave reset two ``ring_clk`` cycles before the top node. The
+snapshot loops of all five nodes, the top's included, leave reset no later than the
+lane nodes, so that each holds a copy of its core registers by the 8th rising edge
+below, after power-up, a ring reset alone or both resets together. A
 packet cut by a ring reset is then dropped whole, because the top node discards every
 byte until it sees ``valid`` low. A ring packet is accepted when its header is sampled
 at or after the 8th rising edge of ``ring_clk`` after ``ring_rst_n`` rises, with

@@ -121,6 +121,9 @@ module kenitra_nse (
 
   // Ring reset pipeline. The top ring logic leaves reset two ring cycles after the
   // lane nodes, so they are framed before the top node lets the first byte in.
+  // The top's snapshot loop leaves reset with the lane nodes, so that, like the
+  // lanes' loops, it holds a copy of the core registers by the first ring cycle
+  // at which a packet is accepted.
   wire       ring_reset_sync_n;
   reg        ring_reset_lane_q;
   reg  [2:0] ring_reset_top_q;
@@ -168,23 +171,24 @@ module kenitra_nse (
   // Top registers, spread so that each group holds about a quarter of the top's
   // own flops together with its descriptor slice
   nse_top_regs u_top_regs (
-    .clk               (group_clk[2]),
-    .counter_clk       (group_clk[0]),
-    .snapshot_clk      (group_clk[3]),
-    .write_ring_clk    (group_ring_clk[3]),
-    .scratch_ring_clk  (group_ring_clk[2]),
-    .snapshot_ring_clk (group_ring_clk[1]),
-    .rst_n             (core_reset_top_q),
-    .ring_rst_n        (ring_reset_top_n),
-    .reg_addr          (top_reg_addr),
-    .reg_write         (top_reg_write),
-    .reg_wdata         (top_reg_wdata),
-    .reg_rdata         (top_reg_rdata),
-    .fill_pointer      (fill_pointer),
-    .fill_beat         (fill_beat),
-    .conflict_cycle    (conflict_cycle),
-    .win_base          (win_base),
-    .fill_restart      (fill_restart)
+    .clk                 (group_clk[2]),
+    .counter_clk         (group_clk[0]),
+    .snapshot_clk        (group_clk[3]),
+    .write_ring_clk      (group_ring_clk[3]),
+    .scratch_ring_clk    (group_ring_clk[2]),
+    .snapshot_ring_clk   (group_ring_clk[1]),
+    .rst_n               (core_reset_top_q),
+    .ring_rst_n          (ring_reset_top_n),
+    .snapshot_ring_rst_n (ring_reset_lane_q),
+    .reg_addr            (top_reg_addr),
+    .reg_write           (top_reg_write),
+    .reg_wdata           (top_reg_wdata),
+    .reg_rdata           (top_reg_rdata),
+    .fill_pointer        (fill_pointer),
+    .fill_beat           (fill_beat),
+    .conflict_cycle      (conflict_cycle),
+    .win_base            (win_base),
+    .fill_restart        (fill_restart)
   );
 
   // Descriptor slices, each on the group of its lane's phase

@@ -1,7 +1,10 @@
 // Top configuration registers behind the top ring node. WIN_BASE is written in
 // the core domain through a write handshake, and the core values that the ring
 // reads cross as one snapshot. Each register set has its own clock port, so the
-// top can spread them over its four register groups.
+// top can spread them over its four register groups. The snapshot loop takes a
+// ring reset of its own, which the top releases with the lane nodes' and before
+// ring_rst_n, so that its first copy lands by the first ring cycle at which a
+// packet is accepted.
 module nse_top_regs (
   input         clk,
   input         counter_clk,
@@ -11,6 +14,7 @@ module nse_top_regs (
   input         snapshot_ring_clk,
   input         rst_n,
   input         ring_rst_n,
+  input         snapshot_ring_rst_n,
   input  [3:0]  reg_addr,
   input         reg_write,
   input  [31:0] reg_wdata,
@@ -106,7 +110,7 @@ module nse_top_regs (
     .rst_n      (rst_n),
     .core_value ({conflicts_q, fill_beats_q, fill_pointer, win_base_q}),
     .ring_clk   (snapshot_ring_clk),
-    .ring_rst_n (ring_rst_n),
+    .ring_rst_n (snapshot_ring_rst_n),
     .ring_value (snapshot)
   );
 

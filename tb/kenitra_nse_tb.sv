@@ -355,11 +355,12 @@ module kenitra_nse_tb;
       if (monitor_on) begin
         if (valid == 2'b10)
           fail($sformatf("lane %0d: tup_valid[1] without tup_valid[0]", k));
-        if (held[k] && (valid !== held_valid[k] || tup_index[k] !== held_index[k]
-                        || tup_row[k] !== held_row[k] || tup_last[k] !== held_last[k]
-                        || tup_miss[k] !== held_miss[k]
-                        || tup_value[k][63:0] !== held_value[k][63:0]
-                        || (valid[1] && tup_value[k][127:64] !== held_value[k][127:64])))
+        // A core reset drops a held tuple
+        if (held[k] && rst_n && (valid !== held_valid[k] || tup_index[k] !== held_index[k]
+                                 || tup_row[k] !== held_row[k] || tup_last[k] !== held_last[k]
+                                 || tup_miss[k] !== held_miss[k]
+                                 || tup_value[k][63:0] !== held_value[k][63:0]
+                                 || (valid[1] && tup_value[k][127:64] !== held_value[k][127:64])))
           fail($sformatf("lane %0d: tuple word changed while tup_ready was low", k));
       end
       ready = next_ready(k);
@@ -418,6 +419,7 @@ module kenitra_nse_tb;
   `include "nse_tb_steps.svh"
   `include "nse_tb_tests.svh"
   `include "nse_tb_frames.svh"
+  `include "nse_tb_first_reads.svh"
   `include "nse_shift_workload.svh"
 
   // Watchdog
@@ -456,6 +458,7 @@ module kenitra_nse_tb;
       "random": test_random(seed, seeds);
       "capture": test_capture();
       "counters": test_counters();
+      "first_reads": test_first_reads();
       "shift_load": test_shift_load();
       default: abort($sformatf("unknown test %s", test_name));
     endcase

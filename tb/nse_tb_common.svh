@@ -187,19 +187,24 @@
     ring_expect(TOP, REG_ID, BLOCK_ID, "ID");
   endtask
 
+  // The first packet after power-up reads a core register at the 8th or 9th edge
   task automatic bring_up();
+    int choice;
     #1.0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_fall_time = $realtime;
     ring_fall_time = $realtime;
     #200.0;
+    choice = power_read_choice();
+    ring_monitor_on = 1'b1;
     fork
       core_reset_release(200.0);
-      ring_reset_release(200.0);
+      first_read(choice / 2, 8 + choice % 2,
+                 reset_value(target_hop(choice / 2), target_register(choice / 2)), 1'b1,
+                 "after power-up");
     join
     monitor_on = 1'b1;
-    ring_monitor_on = 1'b1;
     ring_expect(TOP, REG_ID, BLOCK_ID, "ID");
   endtask
 

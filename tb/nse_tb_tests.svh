@@ -970,6 +970,9 @@
     ring_expect(TOP, REG_WIN_BASE, window, "WIN_BASE after a long burst");
     write_scratch();
     check_scratch();
+
+    // Core registers read at the first edges that take a packet
+    first_reads();
   endtask
 
   // Resets alone, together, at their minimum length and across a clock crossing
