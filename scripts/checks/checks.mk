@@ -16,7 +16,7 @@ CHECKS_CORNERS ?= SS TT FF
 CHECK_ESTIMATE ?= 0
 export CHECK_ESTIMATE FLOW_HOME
 
-.PHONY: own-checks flat-inputs flat-timing clock-skew layout-figures lane-port-buffers
+.PHONY: own-checks flat-inputs flat-timing clock-skew layout-figures lane-port-buffers layout-figures-overfill
 
 # Flat inputs
 # Sign-off's own netlist and SPEF of each level, or our extraction of the database.
@@ -70,6 +70,20 @@ layout-figures:
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|LAYOUT|channel|nse_lane|kenitra_nse|block) " $(CHECKS_BUILD)/layout_figures.log; \
 	  grep -q "^LAYOUT FIGURES PASS" $(CHECKS_BUILD)/layout_figures.log && test $$status = 0
 
+# The same check on a copy of the partition with hold cells past 10%, which it must fail
+layout-figures-overfill:
+	@mkdir -p $(CHECKS_BUILD)/overfill
+	@env OVERFILL_INPUT=$(CHECKS_LANE_DB) OVERFILL_OUTPUT=$(CHECKS_BUILD)/overfill/nse_lane.odb \
+	  $(CHECKS_OPENROAD) scripts/checks/hold_overfill.tcl > $(CHECKS_BUILD)/overfill/overfill.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_BUILD)/overfill/overfill.log; exit 1; }
+	@grep "^OVERFILL" $(CHECKS_BUILD)/overfill/overfill.log
+	@env CHECK_LANE_DB=$(CHECKS_BUILD)/overfill/nse_lane.odb CHECK_TOP_DB=$(CHECKS_TOP_DB) \
+	  $(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl > $(CHECKS_BUILD)/overfill/layout_figures.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|FIGURE hold|LAYOUT) " $(CHECKS_BUILD)/overfill/layout_figures.log; \
+	  test $$status != 0 && grep -q "^FAIL  hold cells .* nse_lane's cell area" $(CHECKS_BUILD)/overfill/layout_figures.log \
+	  && grep -q "^LAYOUT FIGURES FAIL" $(CHECKS_BUILD)/overfill/layout_figures.log \
+	  && echo "LAYOUT FIGURES OVERFILL PASS: the check fails on hold cells past 10%"
+
 # Top ports wired only to lane pins
 # Sign-off reads the lanes as abstracts and counts their pins as logic, so the
 # buffer that each lane puts at such a pin is checked in the lane's netlist.
@@ -81,7 +95,7 @@ lane-port-buffers:
 # and the target fails if any failed. The earlier checks take the final netlists.
 CHECKS_LANE_NETLIST ?= build/nse_lane/9_final.v
 CHECKS_TOP_NETLIST  ?= build/kenitra_nse/9_final.v
-OWN_CHECKS := flat-timing clock-skew layout-figures lane-port-buffers xcheck-netlist scan-flush-lane scan-flush-top lane-check
+OWN_CHECKS := flat-timing clock-skew layout-figures layout-figures-overfill lane-port-buffers xcheck-netlist xcheck-netlist-stopped scan-flush-lane scan-flush-top lane-check
 # They read the built layouts and rebuild nothing: the scan runs clear their
 # prerequisites, and the partition's views stay the routed ones.
 OWN_CHECKS_VARS := NETLIST_TOP=$(CHECKS_TOP_NETLIST) NETLIST_LANE=$(CHECKS_LANE_NETLIST) \

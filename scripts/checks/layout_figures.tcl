@@ -131,8 +131,8 @@ verdict [expr { $slvt <= 28.0 }] [format "SLVT %.1f%% of the block's cells (at m
 foreach level {nse_lane kenitra_nse block} {
   set hold [dict get $hold_pct $level]
   puts [format "FIGURE hold_cell_area_pct_%s %.2f" $level $hold]
-  verdict [expr { $hold < 10.0 }] [format "hold cells %.2f%% of the %s cell area (under 10%%)" $hold \
-    [expr { $level eq "block" ? "block's" : "$level's" }]]
+  verdict [expr { $hold < 10.0 }] [format "hold cells %.2f%% of %s cell area (under 10%%)" $hold \
+    [expr { $level eq "block" ? "the block's" : "$level's" }]]
 }
 
 if { $failures } {
