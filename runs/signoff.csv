@@ -1,7 +1,7 @@
 name,figure,value
 kenitra_nse,bench_gather_latency_cycles,10
-kenitra_nse,bench_steady_end_ns,5718
-kenitra_nse,bench_steady_start_ns,1622
+kenitra_nse,bench_steady_end_ns,5968
+kenitra_nse,bench_steady_start_ns,1872
 kenitra_nse,bench_tuples_per_kcycle,8000
 kenitra_nse,cell_area_um2,4649.01
 kenitra_nse,core_area_um2,54159.7
@@ -17,8 +17,8 @@ kenitra_nse,synth_cells,28613
 kenitra_nse,timed_endpoints,39831
 kenitra_nse,wire_length_um,531775
 nse_lane,bench_gather_latency_cycles,10
-nse_lane,bench_steady_end_ns,5718
-nse_lane,bench_steady_start_ns,1622
+nse_lane,bench_steady_end_ns,5968
+nse_lane,bench_steady_start_ns,1872
 nse_lane,bench_tuples_per_kcycle,8000
 nse_lane,cell_area_um2,3504.81
 nse_lane,core_area_um2,7608.66
