@@ -254,35 +254,38 @@ enable is 0 from power-up, and ``test_clk`` may stay stopped.
 Sign-off state
 --------------
 
-The release 1.0 rebuild (``runs/release_1_0.rst``) signs off the partition and not the
-top. The top's verdict is open, with every miss on the pending list
-(``signoff/pending``), and its release run fails, since a release allows nothing open.
+The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels.
+The partition's run after the record renewal gives SIGNOFF PASS. The top's verdict is FAIL, with the misses below
+on the pending list (``signoff/pending``).
 
 ===============  ======================================================  ===================
-Level            Open items                                              Verdict
+Level            Open or failed items                                    Verdict
 ===============  ======================================================  ===================
-``nse_lane``     none                                                    PASS, 29 passed,
-                                                                         also as a release
-``kenitra_nse``  routing, drc, lvs, slack, electrical, record            OPEN, 24 passed
-                 (table below)
+``nse_lane``     none (record renewed after the run, then run again)     PASS, 29 passed
+``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks, levels,   FAIL, 22 passed
+                 record (table below)
 ===============  ======================================================  ===================
 
 ======================  ==================================================================
-Top check               Figure in the release rebuild
+Top check               Figure in the rebuild
 ======================  ==================================================================
-slack                   Setup -69.4 ps at SS in func (11 endpoints, the allocator's
-                        ``bank_request`` into bank 0's ``stage_word``, and ``nbr2_data``
-                        port paths into lane 2). Hold -9.5 ps at TT and -23.3 ps at FF in
-                        func, shift and capture, inside the descriptor slices. Every
-                        corner meets hold at SS.
-routing, drc, lvs       160 router violations after thirteen passes, 17 DRC markers in
-                        7 rules, 27 shorts
-electrical              14 pins over the slew limit at SS, 4 at TT and FF. The port
-                        buffer item, read by sign-off with each lane as an abstract, is
-                        on the pending list as a ``tool:`` row; the project's own check
-                        finds every such port buffered inside its lane.
-record                  the top's row of ``runs/signoff.csv`` was written by a whole run
-                        of its own after the sign-off run, which then passes this item
+slack                   Setup -3.7 ps at SS in func on one endpoint
+                        (``desc1_data[61]`` into ``u_desc_slice1``). Hold -16.5 ps in
+                        func and -16.9 ps in shift at FF (fill port paths into the fill
+                        slices), -9.2 ps at TT and -44.1 ps at FF in capture (window
+                        entry words into ``u_xbar.stage_word``). Every mode meets hold at
+                        SS.
+routing, drc, lvs       165 router violations, 11 DRC markers in 6 rules, 29 shorts
+electrical              19 pins over the slew limit at SS, 14 at TT and 11 at FF. The
+                        port buffer item, read by sign-off with each lane as an
+                        abstract, is on the pending list as a ``tool:`` row; the
+                        project's own check finds every such port buffered inside its
+                        lane.
+clocks                  Clock-pin slew 85.7 ps at TT on 3 pins (limit 60 ps), and 15
+                        ``clk`` port registers up to 50.9 ps from the mean arrival at FF
+                        (limit 50 ps)
+levels, record          the partition's verdict in the same run, and the slacks moved
+                        from the recorded row
 ======================  ==================================================================
 
 Estimates

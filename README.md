@@ -9,13 +9,31 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ![top, routed in the release 1.0 rebuild](runs/pictures/release_1_0_small.png)
 
+## Rebuild 1.1
+
+The rebuild of `runs/release_1_1.rst` takes the two RTL fixes under RTL freeze (the
+scan enable with `test_clk` stopped, and first reads after a ring reset) and the one
+hold-cell rule through both levels with `make signoff NUM_CORES=12`. **The design is
+not signed off.** The partition's netlist and layout flow are unchanged; its sign-off
+in that run failed only its record item, on the bench's steady window that the new
+first-read test moved, and the figures were renewed in ccf8734. A whole run after it gives
+SIGNOFF PASS, 29 passed. The top gives SIGNOFF FAIL, 22 passed: open on routing
+(165 router violations, 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold
+(-44.1 ps at FF in capture) and slew (19 pins at SS), and failed on two clock misses
+(clock-pin slew 85.7 ps at TT on 3 pins, `clk` port skew 50.9 ps at FF), levels and
+record, all now on the pending list. Of the own checks only flat timing fails; the
+four-state runs with `test_clk` stopped and the hold-cell count, with its overfill
+test, pass. No `--release` run was made of this rebuild. The routed-database hold
+ECO trial (`make top-eco-hold`, `flow/kenitra_nse/eco_hold.tcl`) is outside the chain
+and CI; its one run is at afd84f1 on release 1.0's database (`runs/release_1_0.rst`).
+
 ## Release 1.0
 
 Release 1.0 is commit afd84f1, rebuilt from a fresh clone with an empty `build/` by
 `make signoff NUM_CORES=12` and judged by `signoff run --release` at both levels
 (`runs/release_1_0.rst`). **The design is not signed off.** The partition gives SIGNOFF
 PASS, also as a release. The top gives SIGNOFF OPEN, 24 checks passed, with every miss
-on the pending list (`signoff/pending`), and fails its release run, which allows
+on the pending list of that commit, and fails its release run, which allows
 nothing open. Its misses are routing (160 router violations, 17 DRC markers, 27 LVS
 shorts), setup (-69.4 ps at SS), hold (-23.3 ps at FF) and slew (14 pins at SS).
 Of the project's own checks, flat timing and the lane clock-port check fail, and the
@@ -40,7 +58,7 @@ last column names another run.
 | Sustained tuples per 1,000 cycles | at least 8000 | 8000 on the RTL and on the top's final netlist | release 1.0, afd84f1 |
 | Gather latency, issue to port | at most 11 cycles | 10 (RTL) | release 1.0, afd84f1 |
 | Line and branch coverage | at least 90% | 100% and 99.7% | release 1.0, afd84f1 |
-| Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`, aa74029); top's draw 30 of 30 and 20 of 20 | release 1.0, afd84f1 |
+| Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`, aa74029); top's draw 30 of 30 and 19 of 20 (survivor 110, lane 1's `nse_ring_snap` `request_q`, the case listed under open) | `runs/release_1_1.rst`, e428f1d |
 | Partition cells | about 24,000 | 24,502 synthesized | release 1.0, afd84f1 |
 | Top cells of its own | about 16,000 | 28,613 synthesized (planned size corrected), 33,451 placed with repair | release 1.0, afd84f1 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
@@ -48,15 +66,15 @@ last column names another run.
 | Partition hold, routed | 0 | +8.8 ps at FF in func, +6.6 ps at FF in shift and capture | release 1.0, afd84f1 |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | release 1.0, afd84f1 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | release 1.0, afd84f1 |
-| Top setup slack, routed | 0 | -69.4 ps at SS in func (11 endpoints); every other mode and corner meets | release 1.0, afd84f1 |
-| Top hold, routed | 0 | SS meets in every mode; -9.5 ps at TT and -23.3 ps at FF in func, shift and capture | release 1.0, afd84f1 |
-| Top hold buffers | under 10% of cell area | 4.17% (1,949 buffers, flow's final report) | release 1.0, afd84f1 |
-| Top global route overflow | 0 | 285 after repair | release 1.0, afd84f1 |
-| Top detailed route | no violation | 160 router violations after 13 passes (17 in `runs/top_route_12.rst`, b468543) | release 1.0, afd84f1 |
-| Top slew | at most 320 ps | 14 pins over at SS, 4 at TT and FF | release 1.0, afd84f1 |
-| Top clock-pin slew, TT | at most 60 ps | 53.0 ps | release 1.0, afd84f1 |
+| Top setup slack, routed | 0 | -3.7 ps at SS in func (1 endpoint); every other mode and corner meets | `runs/release_1_1.rst`, e428f1d |
+| Top hold, routed | 0 | SS meets in every mode; -16.5 ps (func) and -16.9 ps (shift) at FF, -9.2 ps at TT and -44.1 ps at FF in capture | `runs/release_1_1.rst`, e428f1d |
+| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | `runs/release_1_1.rst`, e428f1d |
+| Top global route overflow | 0 | 367 after repair | `runs/release_1_1.rst`, e428f1d |
+| Top detailed route | no violation | 165 router violations after 13 passes (17 in `runs/top_route_12.rst`, b468543) | `runs/release_1_1.rst`, e428f1d |
+| Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | `runs/release_1_1.rst`, e428f1d |
+| Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | `runs/release_1_1.rst`, e428f1d |
 | Top static IR, func and shift workloads | at most 2.0% | 1.82% and 1.43% (sign-off's worst of both rails) | release 1.0, afd84f1 |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 11.2 ps at SS (lane 1; the others 0.3 ps at most), 8.2 ps at TT, 5.6 ps at FF | release 1.0, afd84f1, `make clock-skew` |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | `runs/release_1_1.rst`, e428f1d, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed, also with `--release`); top SIGNOFF OPEN, 24 passed, open on routing, DRC, LVS, slack, electrical and record | release 1.0, afd84f1 |
 
@@ -67,7 +85,7 @@ top's flow figures come from OpenROAD's own estimates, not from sign-off.
 
 The RTL was frozen at commit cd4f22b (`rtl/` and `models/` as of that commit). A later
 RTL change needs a reason from a report, a review finding or a failing test, named in
-its commit. Three changes followed. First, the top's allocator in two stages (213bb77,
+its commit. Five changes followed. First, the top's allocator in two stages (213bb77,
 with the review's fixes in 9b30f02), because the sign-off setup report of
 `runs/top_route_9.rst` (func, SS) showed the allocator's data at 909 ps from
 `u_xbar.g_window[3].u_window.bank_request[2]` to `u_xbar.g_window[5].u_window.issue_tag[0]`,
@@ -82,7 +100,15 @@ the sign-off setup report of `runs/top_route_11.rst` (func, SS) put the worst pa
 -33.5 ps, from `desc0_valid` through that valid's enable fanout of 128 registers into
 `u_desc_slice0.u_skid.out_data[35]`, while the capture-mode hold report (FF) put
 `desc3_data[23]` into `u_desc_slice3.u_skid.spare_data[23]` at -36.2 ps, and hold cells
-on those pins have no setup left. The partition's RTL is unchanged.
+on those pins have no setup left. Fourth, the test controller's count, frame and scan
+enable registers clear asynchronously while `test_mode` is low (0d2168e), because with
+`test_clk` stopped from power-up the scan enable stayed unknown through both resets,
+and with it every lane's `scan_en` and every SE pin (`make xcheck-rtl-stopped` and
+`make xcheck-netlist-stopped` fail on the previous controller). Fifth, the top's
+snapshot loop leaves ring reset with the lane nodes' stage of the reset pipeline
+(e428f1d), because reads of hop 0's core registers with the header at the 8th or 9th
+`ring_clk` edge after a ring reset returned 0 (the bench's `first_reads` fails on the
+previous RTL). The partition's RTL is unchanged.
 
 ## Layout of the repository
 
@@ -136,7 +162,7 @@ content of its inputs changes.
 ## Closed and open
 
 Closed: the specification and its review table, the reference and protocol models,
-the RTL of both levels (frozen, with the three changes under RTL freeze), the bench
+the RTL of both levels (frozen, with the five changes under RTL freeze), the bench
 with both locked goals met on the RTL (the sustained rate also on the top's final
 netlist), coverage in CI,
 mutants, the constraints of every mode, and the partition, routed to GDS with SIGNOFF
@@ -146,8 +172,10 @@ slew, port skew), output hold, capacitance, static IR of both workloads and the
 levels check pass, the eight chains differ by one flop (2,377 and 2,378,
 `doc/scan.rst`), and the hand-off views are built by `make views`.
 
-Open, in the order the next work takes them (each with its figure in
-`signoff/pending` and `runs/release_1_0.rst`):
+Open, in the order the next work takes them. The figures below are release 1.0's and
+its causes as read there; the 1.1 rebuild's figures are in `signoff/pending` and
+`runs/release_1_1.rst`, where the same classes stay open and two clock misses are
+new (clock-pin slew at TT, `clk` port skew at FF):
 
 - Routing: 160 router violations, 17 DRC markers and 27 LVS shorts, after a global
   route that overflows by 285. Most sit in bank 4's pin space, where the rows stop
@@ -173,8 +201,9 @@ Open, in the order the next work takes them (each with its figure in
   paths. The flat session counts the lanes' registers into the port frame's mean
   arrival, which puts the frame about 21 ps earlier than sign-off's.
 - The lane clock-port check: lane 1's two clock pins 11.2 ps apart at SS in shift and
-  capture (10 ps budget), 0.4 ps on the balance stage's estimate, so the detailed
-  route's detours moved them.
+  capture (10 ps budget) in release 1.0, 0.4 ps on the balance stage's estimate, so
+  the detailed route's detours moved them. The 1.1 rebuild passes at 6.4 ps, by a
+  different route, not by a fix.
 - The 16 `win_base` broadcast nets reach 334 to 552 ps at the lanes' pins in route 12.
   The lane's timing view gives its input pins no transition limit, so neither level's
   sign-off judges them.
@@ -183,7 +212,7 @@ Open, in the order the next work takes them (each with its figure in
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
   (7871 tuples per 1,000 cycles in the model), so the specification allows 3 to 5. The
   design uses 4, which meets 8000.
-- Mutant 109 survives (111 in the draw since the allocator change): `request_q` stuck at 1 in the ring-side copy condition of
+- Mutant 109 survives (111 in the draw since the allocator change, 110 in the top's draw since the first-read test): `request_q` stuck at 1 in the ring-side copy condition of
   `nse_ring_snap` (lane 1's snapshot register). By reading the RTL (no proof was run),
   the mutant copies the holding register again while the acknowledge is still high
   after a handshake, when that register holds the value just copied, so no read
