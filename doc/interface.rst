@@ -87,6 +87,9 @@ the second at which it is high, so ``nbr_ready`` and ``desc_ready`` are high fro
 edge and the first transfer is taken at the next. A transfer taken at the first two
 edges with ``rst_n`` low is discarded.
 
+A ring header may reach the node from the 6th rising edge of ``ring_clk`` at which
+``ring_rst_n`` is high, and inside the top it never comes earlier.
+
 A gather port carries at most one request and one return a cycle. A return comes 5
 cycles after its request at the earliest. It comes exactly 5 cycles after it when, until
 the request is served, no other request for its bank and no other request of its port
