@@ -121,9 +121,9 @@ module kenitra_nse (
 
   // Ring reset pipeline. The top ring logic leaves reset two ring cycles after the
   // lane nodes, so they are framed before the top node lets the first byte in.
-  // The top's snapshot loop leaves reset with the lane nodes, so that, like the
-  // lanes' loops, it holds a copy of the core registers by the first ring cycle
-  // at which a packet is accepted.
+  // The top's snapshot loop takes ring_reset_lane_q, which each lane registers
+  // once more, so it leaves reset one ring cycle before the lane nodes' logic and
+  // holds a copy of the core registers by the first cycle that accepts a packet.
   wire       ring_reset_sync_n;
   reg        ring_reset_lane_q;
   reg  [2:0] ring_reset_top_q;

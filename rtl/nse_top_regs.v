@@ -2,9 +2,9 @@
 // the core domain through a write handshake, and the core values that the ring
 // reads cross as one snapshot. Each register set has its own clock port, so the
 // top can spread them over its four register groups. The snapshot loop takes a
-// ring reset of its own, which the top releases with the lane nodes' and before
-// ring_rst_n, so that its first copy lands by the first ring cycle at which a
-// packet is accepted.
+// ring reset of its own, which the top releases one ring cycle before the lane
+// nodes' logic and three before its own ring logic, so that its first copy lands
+// by the first ring cycle at which a packet is accepted.
 module nse_top_regs (
   input         clk,
   input         counter_clk,

@@ -105,7 +105,7 @@ enable registers clear asynchronously while `test_mode` is low (0d2168e), becaus
 `test_clk` stopped from power-up the scan enable stayed unknown through both resets,
 and with it every lane's `scan_en` and every SE pin (`make xcheck-rtl-stopped` and
 `make xcheck-netlist-stopped` fail on the previous controller). Fifth, the top's
-snapshot loop leaves ring reset with the lane nodes' stage of the reset pipeline
+snapshot loop takes its ring reset from the lane nodes' stage of the reset pipeline
 (e428f1d), because reads of hop 0's core registers with the header at the 8th or 9th
 `ring_clk` edge after a ring reset returned 0 (the bench's `first_reads` fails on the
 previous RTL). The partition's RTL is unchanged.
