@@ -152,7 +152,7 @@ top_hold_SETTINGS  = $(top_route_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE_END_ITER
 top_hold_OPENROAD := $(top_detail_OPENROAD)
 
 $(eval $(call openroad_stage,top-eco-hold,top-eco,top_hold,8_3_eco_hold, \
-  $(TOP_SCRIPTS)/eco_hold.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl \
+  $(TOP_SCRIPTS)/eco_hold.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/eco_common.tcl \
   flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/8_2_eco_vt.odb $(TOP_LANE_VIEW_FILES)))
 
@@ -173,6 +173,33 @@ top-eco-slew: top-eco
 	  "$(top_slew_SETTINGS)" \
 	  bash -c "$(top_slew_ENV) ECO_STEP=decide $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl && \
 	           $(top_slew_ENV) ECO_STEP=apply $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl"
+
+# Closure ECO on the routed database (eco_close.tcl)
+# ECO_PORT_SKEW_PS: a clk port register later than the port reference by more
+# than this at FF (the limit is 50 ps) gets a super-low Vt leaf driver.
+# ECO_CLOCK_SLEW_PS: a register clock pin over this at SS gets a clock buffer
+# of its own (the limit is 60 ps at TT, which read 0.92 of SS on such pins).
+# ECO_SLEW_PS: a net with an input pin over this at SS gets a repeater (the
+# limit is 320 ps at every corner). ECO_HOLD_MARGIN is in ps at SS and FF in
+# every mode, on up to ECO_HOLD_PATHS distinct paths to each endpoint. The
+# detailed route runs ECO_ROUTE_END_ITER + 1 passes (its passes 0 to 16
+# end before its pass 17, which rips up every wire again), again after
+# DRT-1231 at most ECO_ROUTE_TRIES times in all; ECO_ROUTE_DESTROY names nets
+# whose wires go before the first try.
+# ECO_ASK_THREADS is the thread count of each timing session; up to six run
+# side by side. A trial stage: top-final-db does not take its database.
+top_close_BUILD    := $(top_back_BUILD)
+top_close_SDC      := $(top_back_SDC)
+top_close_SETTINGS  = $(top_route_SETTINGS) ECO_PORT_SKEW_PS=44 ECO_CLOCK_SLEW_PS=55 ECO_SLEW_PS=295 \
+                      ECO_HOLD_MARGIN=8 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL ECO_REPEATER=BUFx6f_ASAP7_75t_SL \
+                      ECO_HOLD_PATHS=8 ECO_ROUTE_END_ITER=16 ECO_ROUTE_TRIES=4 ECO_ROUTE_DESTROY= \
+                      ECO_ASK_THREADS=2
+top_close_OPENROAD := $(top_detail_OPENROAD)
+
+$(eval $(call openroad_stage,top-eco-close,top-eco-slew,top_close,8_3_eco_close, \
+  $(TOP_SCRIPTS)/eco_close.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/eco_common.tcl \
+  flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
+  $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
 
 # Final database, DEF, netlist and SPEF
 $(eval $(call openroad_stage,top-final-db,top-eco-slew,top_detail,9_final, \

@@ -15,32 +15,13 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/back.tcl
 source [file dirname [info script]]/scan_hold.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 set reports $::env(BUILD_DIR)/reports
 set input $::env(BUILD_DIR)/8_2_eco_vt.odb
 set spef $::env(BUILD_DIR)/8_3_eco_hold.spef
 
-# Extraction in a session of its own: it changes the database that it reads,
-# and a DEF written after it lost router patches (eco_vt.tcl)
-proc extract_to { database file log } {
-  set script [file join $::env(BUILD_DIR) eco_hold_extract.tcl]
-  set stream [open $script w]
-  puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
-  puts $stream [list read_db $database]
-  puts $stream {define_process_corner -ext_model_index 0 X}
-  puts $stream {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
-  puts $stream [list write_spef $file]
-  close $stream
-  file delete $file
-  if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] $script > $log 2>@1 } message] } {
-    error "extraction failed ($message), see $log"
-  }
-  if { ![file exists $file] } {
-    error "extraction wrote no $file, see $log"
-  }
-  file delete $script
-}
-extract_to $input $spef $::env(BUILD_DIR)/logs/8_3_eco_hold_extract.log
+extract_session $input $spef $::env(BUILD_DIR)/logs/8_3_eco_hold_extract.log
 
 load_top $input 1 "foreach scene {slow fast} { read_spef -corner \$scene $spef }"
 set block [ord::get_db_block]
@@ -58,18 +39,7 @@ global_route -start_incremental
 repair_test_hold $checks $::env(ECO_HOLD_MARGIN) 2 $reports/8_3_eco_hold.rpt spef:$spef hold_eco
 
 # Wires of the nets that lost a pin; the new nets have none
-set destroyed 0
-foreach name [lsort -unique $::scan_hold::changed_nets] {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    error "no net $name"
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [destroy_net_wires $::scan_hold::changed_nets]
 puts "Hold ECO: wires destroyed on $destroyed nets"
 global_route -end_incremental -congestion_report_file $reports/8_3_eco_hold_congestion.rpt
 
@@ -100,7 +70,7 @@ check_placement -verbose
 write_db $::env(BUILD_DIR)/8_3_eco_hold.odb
 
 # Hold after the ECO, on a new extraction, in the same six checks
-extract_to $::env(BUILD_DIR)/8_3_eco_hold.odb $spef $::env(BUILD_DIR)/logs/8_3_eco_hold_extract_after.log
+extract_session $::env(BUILD_DIR)/8_3_eco_hold.odb $spef $::env(BUILD_DIR)/logs/8_3_eco_hold_extract_after.log
 set left [scan_hold::measure $checks 0 spef:$spef eco_hold_after]
 set worst 0.0
 dict for {pin entry} $left {
