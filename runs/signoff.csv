@@ -3,19 +3,19 @@ kenitra_nse,bench_gather_latency_cycles,10
 kenitra_nse,bench_steady_end_ns,5968
 kenitra_nse,bench_steady_start_ns,1872
 kenitra_nse,bench_tuples_per_kcycle,8000
-kenitra_nse,cell_area_um2,4649.01
+kenitra_nse,cell_area_um2,4631.72
 kenitra_nse,core_area_um2,54159.7
 kenitra_nse,die_area_um2,55194
 kenitra_nse,excepted_endpoints,328
 kenitra_nse,exceptions,25
-kenitra_nse,hold_slack_ns,-0.023297
+kenitra_nse,hold_slack_ns,-0.044123
 kenitra_nse,max_delays_ns,1
 kenitra_nse,period_ns,1
-kenitra_nse,power_mw,217.353
-kenitra_nse,setup_slack_ns,-0.069389
-kenitra_nse,synth_cells,28613
-kenitra_nse,timed_endpoints,39831
-kenitra_nse,wire_length_um,531775
+kenitra_nse,power_mw,217.64
+kenitra_nse,setup_slack_ns,-0.003663
+kenitra_nse,synth_cells,28280
+kenitra_nse,timed_endpoints,39835
+kenitra_nse,wire_length_um,538986
 nse_lane,bench_gather_latency_cycles,10
 nse_lane,bench_steady_end_ns,5968
 nse_lane,bench_steady_start_ns,1872
