@@ -4,9 +4,9 @@ Integration notes
 These notes are for the tile owner who places Kenitra-NSE beside the tile's stream
 buffer, apply unit and dispatcher. They say what the block needs from the tile and
 what the hand-off holds. The ports and registers themselves are in :doc:`interface`.
-Every figure here comes from the release 1.0 rebuild of commit afd84f1
-(``runs/release_1_0.rst``) unless another run is named. That rebuild signs off the
-partition and not the top, whose misses are listed under `Sign-off state`_.
+Every figure here comes from rebuild 1.1 of e428f1d (``runs/release_1_1.rst``), the
+layout that main builds, unless another run is named. It signs off the partition and
+not the top, whose misses are listed under `Sign-off state`_.
 
 Outline
 -------
@@ -106,34 +106,35 @@ counted.
 Mode     Clock            Registers  SS          SS    FF          FF    Mean
                                      insertion   skew  insertion   skew  SS / TT / FF
 =======  ===============  =========  ==========  ====  ==========  ====  =============
-func     ``clk``          17,939     766 to 840  74    404 to 487  82    746 / 531 / 408
-func     ``ring_clk``     1,106      720 to 758  38    365 to 422  57    682 / 469 / 348
-all      ``test_clk``     6          148 to 149  1     67 to 69    1     133 / 87 / 61
-shift    ``shift_ph0``    4,801      899 to 993  94    461 to 560  98    883 / 623 / 475
-shift    ``shift_ph1``    4,756      888 to 975  87    451 to 519  69    890 / 624 / 472
-shift    ``shift_ph2``    4,706      907 to 955  48    461 to 502  40    872 / 606 / 454
-shift    ``shift_ph3``    4,782      876 to 958  83    448 to 517  69    853 / 594 / 445
-capture  ``capture_clk``  19,045     876 to 993  118   448 to 560  112   874 / 612 / 462
+func     ``clk``          17,939     781 to 845  64    418 to 497  79    760 / 541 / 416
+func     ``ring_clk``     1,106      706 to 743  37    358 to 417  59    671 / 461 / 343
+all      ``test_clk``     6          117 to 117  1     54 to 55    1     103 / 68 / 49
+shift    ``shift_ph0``    4,801      844 to 932  88    430 to 543  113   832 / 594 / 458
+shift    ``shift_ph1``    4,756      867 to 920  53    443 to 492  49    840 / 589 / 446
+shift    ``shift_ph2``    4,706      863 to 912  49    440 to 481  41    829 / 574 / 429
+shift    ``shift_ph3``    4,782      861 to 906  45    444 to 494  50    821 / 573 / 430
+capture  ``capture_clk``  19,045     844 to 932  88    430 to 543  113   830 / 583 / 441
 =======  ===============  =========  ==========  ====  ==========  ====  =============
 
-Most of the skew is inside the top's own registers (73 ps on ``clk`` at SS, against
-37 ps over the lanes' registers), where the far taps of a group's trunk run late
+Most of the skew is inside the top's own registers (64 ps on ``clk`` at SS, against
+33 ps over the lanes' registers), where the far taps of a group's trunk run late
 against its near taps. ``test_clk`` reaches only the test controller's registers.
-Sign-off finds every one of the top's 662 ``clk`` port registers within 50 ps of the
-mean at every corner (48.9 ps at FF the farthest).
+Sign-off finds 15 of the top's 663 ``clk`` port registers more than 50 ps from the
+mean at FF in func (50.9 ps the farthest, in fill slice 0), which is on the pending
+list.
 
 At the lanes' clock pins in shift and capture, the two ports of a lane differ by up to
-11.2 ps at SS (lane 1), 8.2 ps at TT and 5.6 ps at FF, against a budget of 10 ps.
-Lane 1's miss at SS came with the detailed route and is on the pending list.
+6.4 ps at SS (lanes 1 and 3), 4.8 ps at TT and 3.6 ps at FF, against a budget of 10
+ps.
 
 ===========  =====  ===================  ===================  ===============
 Lane         Phase  ``clk`` pin, SS      ``clk`` pin, FF      Port difference
                     (early to late, ps)  (early to late, ps)  SS / FF (ps)
 ===========  =====  ===================  ===================  ===============
-``u_lane0``  3      543 to 626           276 to 316           0.2 / 0.1
-``u_lane1``  2      572 to 657           289 to 331           11.2 / 5.6
-``u_lane2``  1      568 to 651           299 to 340           0.3 / 1.3
-``u_lane3``  0      567 to 649           303 to 345           0.3 / 1.7
+``u_lane0``  3      534 to 616           272 to 312           0.6 / 0.4
+``u_lane1``  2      540 to 621           277 to 316           6.4 / 2.3
+``u_lane2``  1      539 to 618           284 to 324           1.6 / 0.5
+``u_lane3``  0      561 to 643           297 to 338           6.4 / 3.6
 ===========  =====  ===================  ===================  ===============
 
 Inside a lane, the mean arrival from its ``clk`` pin is 241, 171 and 130 ps at SS, TT
@@ -220,22 +221,22 @@ M1, M2   row rails
 Each lane's own grid ends in 22 M6 straps a rail, which are its supply pins. The
 static IR limit of 3% at 1.25 times the workload power is 2.4% at the simulated power,
 split 2.0% to the top grid and 0.4% to a lane's grid (specification, "Power grid and IR
-budget"). Sign-off ran each level on both workloads in the release 1.0 rebuild
-(``runs/release_1_0.rst``). Power is at TT.
+budget"). Sign-off ran each level on both workloads on this layout. Power is at TT.
 
 =====================  =========  ========  ===========  ===========  =====  ======
 Workload               Level      Power     VDD drop     VSS drop     Share  Result
 =====================  =========  ========  ===========  ===========  =====  ======
-Peak functional        top        217.4 mW  1.818%       1.706%       2.0%   pass
+Peak functional        top        217.6 mW  1.829%       1.915%       2.0%   pass
 Peak functional        partition  38.44 mW  0.285%       0.307%       0.4%   pass
-Shift, random data     top        158.8 mW  1.428%       1.299%       2.0%   pass
+Shift, random data     top        158.9 mW  1.428%       1.299%       2.0%   pass
 Shift, random data     partition  4.71 mW   0.043%       0.035%       0.4%   pass
 =====================  =========  ========  ===========  ===========  =====  ======
 
-The top's worst functional VDD point lies at bank 4's clock buffer, at (162.4,
-187.7) um, at the north edge beside the bank's pin column. Added to the lane's own
-drop, the block reaches 2.10% on VDD and 2.01% on VSS in function, inside the 2.4% of
-the whole block. In the top's shift run each lane counts at its functional 38.44 mW,
+The top's worst functional points lie beside bank 4's pin column, at a clock tree
+leaf: VDD at ``clkload255`` (162.5, 181.2) um and VSS at
+``clkbuf_4_13__f_clknet_tap_2_8`` (162.4, 181.4) um. Added to the lane's own drop,
+the block reaches 2.11% on VDD and 2.22% on VSS in function, inside the 2.4% of the
+whole block. In the top's shift run each lane counts at its functional 38.44 mW,
 because sign-off takes a partition's power from its latest whole run, so that figure
 errs high. The same run shifts no random data through the top's own chain segments,
 because the partitions are simulated as RTL there with ``scan_out`` tied low. All of
@@ -255,15 +256,15 @@ Sign-off state
 --------------
 
 The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels.
-The partition's run after the record renewal gives SIGNOFF PASS. The top's verdict is FAIL, with the misses below
-on the pending list (``signoff/pending``).
+The partition gives SIGNOFF PASS. The top's whole run with the record renewed gives
+SIGNOFF OPEN, with the misses below on the pending list (``signoff/pending``).
 
 ===============  ======================================================  ===================
-Level            Open or failed items                                    Verdict
+Level            Open items                                              Verdict
 ===============  ======================================================  ===================
-``nse_lane``     none (record renewed after the run, then run again)     PASS, 29 passed
-``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks, levels,   FAIL, 22 passed
-                 record (table below)
+``nse_lane``     none                                                    PASS, 29 passed
+``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks (table     OPEN, 23 passed
+                 below)
 ===============  ======================================================  ===================
 
 ======================  ==================================================================
@@ -284,8 +285,6 @@ electrical              19 pins over the slew limit at SS, 14 at TT and 11 at FF
 clocks                  Clock-pin slew 85.7 ps at TT on 3 pins (limit 60 ps), and 15
                         ``clk`` port registers up to 50.9 ps from the mean arrival at FF
                         (limit 50 ps)
-levels, record          the partition's verdict in the same run, and the slacks moved
-                        from the recorded row
 ======================  ==================================================================
 
 Estimates
@@ -317,7 +316,7 @@ below, and is written again only when the content of its inputs changes. A missi
 database stops the target with its name before any view is written. The phase and
 chain map is in :doc:`scan`.
 
-The top's views describe the routed layout of the release 1.0 rebuild, with the open
+The top's views describe the routed layout of rebuild 1.1, with the open
 misses listed under `Sign-off state`_.
 
 ========  ==============================  ==========================================
@@ -394,7 +393,8 @@ all six views (see `Estimates`_).
 The stage ``views-<level>-lib-check`` reads each corner's view in its own sta session,
 as one instance between ports with a propagated ``clk``, 10 ps input slew and a 4 fF
 load, and fails unless the clock-to-output delay falls from SS to TT to FF. The
-figures below come from ``make views`` in the release 1.0 rebuild (ps).
+figures below come from ``make views`` in rebuild 1.1 (``runs/release_1_1.rst``), the
+layout that main builds (ps).
 
 =========  ============================  ======  ======  ======
 Level      Arc                           SS      TT      FF
@@ -402,19 +402,19 @@ Level      Arc                           SS      TT      FF
 Partition  ``clk`` to ``tup_valid[0]``   450.4   310.8   231.7
 Partition  ``nbr_valid`` setup           163.5   113.8   101.5
 Partition  ``nbr_valid`` hold            59.5    49.7    43.2
-Top        ``clk`` to ``tup0_valid[0]``  921.0   649.2   494.3
-Top        ``nbr0_valid`` setup          -287.1  -211.1  -151.1
-Top        ``nbr0_valid`` hold           518.2   380.2   300.2
+Top        ``clk`` to ``tup0_valid[0]``  940.9   664.4   506.9
+Top        ``nbr0_valid`` setup          -306.7  -226.1  -163.6
+Top        ``nbr0_valid`` hold           538.1   395.4   312.7
 =========  ============================  ======  ======  ======
 
-The top's arcs carry its clock insertion (746 ps mean at SS on ``clk``): an input may
-arrive up to 287 ps after the edge at the ``clk`` pin and must then stay stable for
-518 ps, and an output leaves 921 ps after that edge. The port budgets of
+The top's arcs carry its clock insertion (760 ps mean at SS on ``clk``): an input may
+arrive up to 307 ps after the edge at the ``clk`` pin and must then stay stable for
+538 ps, and an output leaves 941 ps after that edge. The port budgets of
 :doc:`interface` count from the mean arrival instead, so a tile that times the block
 by its budgets should move its own clock by the means under `Clocks`_.
 
 Sign-off writes a SPEF for SS, TT and FF from the kit's one extraction rule set. In
-the release rebuild its three files of each level were identical, and they matched the
+rebuild 1.1 its three files of each level were identical, and the top's matched the
 flow's ``9_final.spef`` in everything but the date line, so each level ships one SPEF
 for all three corners.
 

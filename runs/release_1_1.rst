@@ -6,10 +6,11 @@ lane-final-views`` and then ``make signoff NUM_CORES=12`` on the tree of e428f1d
 with the hold-cell rule of 3239c11 and the own checks of c76a01a (ccf8734 changes
 only ``runs/signoff.csv``). The RTL differs from release 1.0 in two places: the test
 controller's registers clear asynchronously on ``test_mode`` low (0d2168e), and the
-top's snapshot loop leaves ring reset with the lane nodes' stage of the pipeline
-(e428f1d). The partition's RTL is unchanged. The partition took 49 min, the top's
-build from synthesis to GDS 3 h 19 min (detailed route 2 h 16 min, 13
-passes), and the whole ``make signoff`` ended at 01:09 after 5 h 21 min with exit 2.
+top's snapshot loop takes its ring reset from the lane nodes' stage of the
+pipeline, one ``ring_clk`` cycle before the lane nodes' logic (e428f1d). The
+partition's RTL is unchanged. The partition took 49 min, the top's build from
+synthesis to GDS 3 h 19 min (detailed route 2 h 16 min, 13 passes), and the
+whole ``make signoff`` ended at 01:09 after 5 h 21 min with exit 2.
 
 .. image:: pictures/release_1_1.png
 
@@ -101,10 +102,28 @@ signoff/nse_lane.toml -j 14``, 13 min) gives SIGNOFF PASS, 29 passed::
 The top's levels item was judged in ``make signoff`` against the earlier partition
 verdict and was not run again.
 
+Top again, with the record renewed
+----------------------------------
+
+A later session ran the top's sign-off whole on the same layout, after the
+partition's whole run above, with ``signoff run signoff/kenitra_nse.toml -j 10
+--record`` (35 min, its shift power and IR at 4 jobs beside it, and a closure ECO
+trial's detailed route, :doc:`top_eco_close`, on the same machine). The final stage
+and the GDS were first written again from ``8_2b_eco_slew.odb``, since a trial had
+written them from the ECO's database; the figures equal those above::
+
+   SIGNOFF OPEN kenitra_nse (not signed off): 23 passed; open: routing, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` passes against the partition's SIGNOFF PASS, and ``record`` wrote the 17
+figures into ``runs/signoff.csv`` (N/A in that run, as ``--record`` compares
+nothing). The pending rows of both items were removed before the run.
+A whole run after the record's commit (0a3c275), without ``--record``, is given
+below when it ends.
+
 What was not done
 -----------------
 
-The top's record was not renewed with a whole ``--record`` run, and no
-``signoff run --release`` was made at either level, because the rebuild ended late
-in the session. The routing, hold, slew and clock misses above are open work under
-closure, which this rebuild did not take up.
+No ``signoff run --release`` was made at either level. The routing, hold, slew and
+clock misses above are open; the closure ECO trial on this layout is recorded in
+:doc:`top_eco_close`.

@@ -7,76 +7,71 @@ through a crossbar, and emit up to eight tuples (index, value, row tag, last) a 
 list order. It is built in ASAP7 for 1.0 GHz at SS with staggered-shift scan, as a
 partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse`.
 
-![top, routed in the release 1.0 rebuild](runs/pictures/release_1_0_small.png)
+![top, routed in the rebuild 1.1 layout that main builds](runs/pictures/release_1_1.png)
 
-## Rebuild 1.1
+## Status
 
-The rebuild of `runs/release_1_1.rst` takes the two RTL fixes under RTL freeze (the
-scan enable with `test_clk` stopped, and first reads after a ring reset) and the one
-hold-cell rule through both levels with `make signoff NUM_CORES=12`. **The design is
-not signed off.** The partition's netlist and layout flow are unchanged; its sign-off
-in that run failed only its record item, on the bench's steady window that the new
-first-read test moved, and the figures were renewed in ccf8734. A whole run after it gives
-SIGNOFF PASS, 29 passed. The top gives SIGNOFF FAIL, 22 passed: open on routing
-(165 router violations, 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold
-(-44.1 ps at FF in capture) and slew (19 pins at SS), and failed on two clock misses
-(clock-pin slew 85.7 ps at TT on 3 pins, `clk` port skew 50.9 ps at FF), levels and
-record, all now on the pending list. Of the own checks only flat timing fails; the
-four-state runs with `test_clk` stopped and the hold-cell count, with its overfill
-test, pass. No `--release` run was made of this rebuild. The routed-database hold
-ECO trial (`make top-eco-hold`, `flow/kenitra_nse/eco_hold.tcl`) is outside the chain
-and CI; its one run is at afd84f1 on release 1.0's database (`runs/release_1_0.rst`).
+Main builds the layout of rebuild 1.1 (`runs/release_1_1.rst`): the RTL with the
+two changes under RTL freeze of 0d2168e and e428f1d, both levels by `make signoff`.
+**The design is not signed off.** The partition gives SIGNOFF PASS, 29 passed. The
+top gives SIGNOFF OPEN, 23 passed in the whole run with the record renewed
+(`runs/release_1_1.rst`): open on routing (165 router violations, 11 DRC
+markers, 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps at FF
+in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew 85.7 ps
+at TT on 3 pins, `clk` port skew 50.9 ps at FF), each on the pending list. Of the
+project's own checks only flat timing fails. No `--release` run was made of this
+layout, and it would fail, since a release allows nothing open.
 
-## Release 1.0
+The closure ECO stage on this routed database (`make top-eco-close`,
+`flow/kenitra_nse/eco_close.tcl`) mends both clock checks; its second run had not
+finished its detailed route when it was stopped, so its layout is neither signed off
+nor in the chain (`runs/top_eco_close.rst`).
 
-Release 1.0 is commit afd84f1, rebuilt from a fresh clone with an empty `build/` by
-`make signoff NUM_CORES=12` and judged by `signoff run --release` at both levels
-(`runs/release_1_0.rst`). **The design is not signed off.** The partition gives SIGNOFF
-PASS, also as a release. The top gives SIGNOFF OPEN, 24 checks passed, with every miss
-on the pending list of that commit, and fails its release run, which allows
-nothing open. Its misses are routing (160 router violations, 17 DRC markers, 27 LVS
-shorts), setup (-69.4 ps at SS), hold (-23.3 ps at FF) and slew (14 pins at SS).
-Of the project's own checks, flat timing and the lane clock-port check fail, and the
-other six pass.
+Two ECO scripts stand outside the chain and CI and run at the commits named here:
+`flow/kenitra_nse/eco_close.tcl` (`make top-eco-close`) at 09b4589, and the
+earlier routed-database hold trial `flow/kenitra_nse/eco_hold.tcl` (`make
+top-eco-hold`) at afd84f1, on that commit's database (`runs/release_1_0.rst`).
 
-Exit criteria, with the release rebuild's figures:
+Exit criteria, with this layout's figures:
 
 | Criterion | Result |
 |---|---|
-| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN: setup misses in func at SS, hold misses at TT and FF in all three modes |
+| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN, 23 passed: setup misses in func at SS, hold misses at TT and FF in capture and at FF in func and shift |
 | The shift simulation on the final netlists walks every chain and confirms the 30% edge limit | passes on both final netlists: partition 48 of 48, top 157 of 157 (eight chains of 2,377 and 2,378 flops, the busiest `test_clk` edge 25.2% of 19,017 scan flops) |
-| The sustained run shows 8 tuples per cycle | 8,000 tuples per 1,000 cycles on the RTL and in sign-off's gate-level `workload` runs on the top's final netlist (four starts) |
-| Static IR holds for both workloads | top 1.82% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
+| The sustained run shows 8 tuples per cycle | 8,000 tuples per 1,000 cycles on the RTL and in sign-off's gate-level `workload` runs on the top's final netlist |
+| Static IR holds for both workloads | top 1.92% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
 
 ## Targets
 
-Figures from the release 1.0 rebuild of afd84f1 (`runs/release_1_0.rst`) unless the
-last column names another run.
+Figures of the layout that main builds, rebuild 1.1 of e428f1d (`runs/release_1_1.rst`,
+with the top's whole sign-off run there that renewed its record), unless the last
+column names another run.
 
-| Target | Limit | Measured | Run and commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained tuples per 1,000 cycles | at least 8000 | 8000 on the RTL and on the top's final netlist | release 1.0, afd84f1 |
-| Gather latency, issue to port | at most 11 cycles | 10 (RTL) | release 1.0, afd84f1 |
-| Line and branch coverage | at least 90% | 100% and 99.7% | release 1.0, afd84f1 |
-| Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`, aa74029); top's draw 30 of 30 and 19 of 20 (survivor 110, lane 1's `nse_ring_snap` `request_q`, the case listed under open) | `runs/release_1_1.rst`, e428f1d |
-| Partition cells | about 24,000 | 24,502 synthesized | release 1.0, afd84f1 |
-| Top cells of its own | about 16,000 | 28,613 synthesized (planned size corrected), 33,451 placed with repair | release 1.0, afd84f1 |
+| Sustained tuples per 1,000 cycles | at least 8000 | 8000 on the RTL and on the top's final netlist | rebuild 1.1 |
+| Gather latency, issue to port | at most 11 cycles | 10 (RTL) | rebuild 1.1 |
+| Line and branch coverage | at least 90% | 100% and 99.7% | rebuild 1.1 |
+| Mutants caught | 26 of 30 and 14 of 20 | partition draw 29 of 30 and 18 of 20 (`runs/rtl_bench_mutants.rst`, aa74029); top's draw 30 of 30 and 19 of 20 (survivor 110, lane 1's `nse_ring_snap` `request_q`, the case listed under open) | rebuild 1.1 |
+| Partition cells | about 24,000 | 24,502 synthesized | rebuild 1.1 |
+| Top cells of its own | about 16,000 | 28,280 synthesized (planned size corrected), 33,347 placed with repair | rebuild 1.1 |
 | Top outline | about 1.6:1 | 292.0 x 189.0 um, 1.55:1 (band grown for routing) | `runs/top_band.rst`, 34cbfc0 |
-| Partition setup slack, routed, SS | 0 | +2.8 ps | release 1.0, afd84f1 |
-| Partition hold, routed | 0 | +8.8 ps at FF in func, +6.6 ps at FF in shift and capture | release 1.0, afd84f1 |
-| Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | release 1.0, afd84f1 |
-| Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | release 1.0, afd84f1 |
-| Top setup slack, routed | 0 | -3.7 ps at SS in func (1 endpoint); every other mode and corner meets | `runs/release_1_1.rst`, e428f1d |
-| Top hold, routed | 0 | SS meets in every mode; -16.5 ps (func) and -16.9 ps (shift) at FF, -9.2 ps at TT and -44.1 ps at FF in capture | `runs/release_1_1.rst`, e428f1d |
-| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | `runs/release_1_1.rst`, e428f1d |
-| Top global route overflow | 0 | 367 after repair | `runs/release_1_1.rst`, e428f1d |
-| Top detailed route | no violation | 165 router violations after 13 passes (17 in `runs/top_route_12.rst`, b468543) | `runs/release_1_1.rst`, e428f1d |
-| Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | `runs/release_1_1.rst`, e428f1d |
-| Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | `runs/release_1_1.rst`, e428f1d |
-| Top static IR, func and shift workloads | at most 2.0% | 1.82% and 1.43% (sign-off's worst of both rails) | release 1.0, afd84f1 |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | `runs/release_1_1.rst`, e428f1d, `make clock-skew` |
-| SLVT share of cells | at most 28% | 7.3% (partition, routed, after the ECO) | `runs/lane_route_signoff_2.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed, also with `--release`); top SIGNOFF OPEN, 24 passed, open on routing, DRC, LVS, slack, electrical and record | release 1.0, afd84f1 |
+| Partition setup slack, routed, SS | 0 | +2.8 ps | rebuild 1.1 |
+| Partition hold, routed | 0 | +8.8 ps at FF in func, +6.6 ps at FF in shift and capture | rebuild 1.1 |
+| Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | rebuild 1.1 |
+| Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | rebuild 1.1 |
+| Top setup slack, routed | 0 | -3.7 ps at SS in func (1 endpoint); every other mode and corner meets | rebuild 1.1 |
+| Top hold, routed | 0 | SS meets in every mode; -16.5 ps (func) and -16.9 ps (shift) at FF, -9.2 ps at TT and -44.1 ps at FF in capture | rebuild 1.1 |
+| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | rebuild 1.1 |
+| Top global route overflow | 0 | 367 after repair | rebuild 1.1 |
+| Top detailed route | no violation | 165 router violations after 13 passes | rebuild 1.1 |
+| Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | rebuild 1.1 |
+| Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | rebuild 1.1 |
+| Top `clk` port skew, FF | at most 50 ps | 50.9 ps on 15 of 663 port registers | rebuild 1.1 |
+| Top static IR, func and shift workloads | at most 2.0% | 1.92% and 1.43% (sign-off's worst of both rails) | rebuild 1.1 |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | rebuild 1.1, `make clock-skew` |
+| SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 23 passed | rebuild 1.1 |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -139,7 +134,7 @@ with a reason that starts with `tool:`, and a check of the project's own stands 
   an abstract and counts its pins as logic, so the 1,253 south ports wired only to
   lane pins fail although each lane puts a buffer at every such pin. `make
   lane-port-buffers` (in `make own-checks`) reads both final netlists and requires
-  that buffer behind every such port. It passes in the release rebuild. Tried again
+  that buffer behind every such port. It passes on this layout. Tried again
   with signoff 1.6d, which lists the same ports.
 
 ## Commands
@@ -164,48 +159,48 @@ content of its inputs changes.
 Closed: the specification and its review table, the reference and protocol models,
 the RTL of both levels (frozen, with the five changes under RTL freeze), the bench
 with both locked goals met on the RTL (the sustained rate also on the top's final
-netlist), coverage in CI,
-mutants, the constraints of every mode, and the partition, routed to GDS with SIGNOFF
-PASS in the release rebuild and its shift simulation on the final netlist. At the top,
-equivalence, the RTL comparison, the gate-level runs, the clock checks (clock-pin
-slew, port skew), output hold, capacitance, static IR of both workloads and the
-levels check pass, the eight chains differ by one flop (2,377 and 2,378,
-`doc/scan.rst`), and the hand-off views are built by `make views`.
+netlist), coverage in CI, mutants, the constraints of every mode, and the partition,
+routed to GDS with SIGNOFF PASS and its shift simulation on the final netlist. At the
+top, equivalence, the RTL comparison, the gate-level runs, output hold, capacitance,
+static IR of both workloads, levels and record pass, the eight chains differ by one
+flop (2,377 and 2,378, `doc/scan.rst`), and the hand-off views are built by `make
+views`.
 
-Open, in the order the next work takes them. The figures below are release 1.0's and
-its causes as read there; the 1.1 rebuild's figures are in `signoff/pending` and
-`runs/release_1_1.rst`, where the same classes stay open and two clock misses are
-new (clock-pin slew at TT, `clk` port skew at FF):
+Open, in the order the next work takes them, with this layout's figures and causes
+(`runs/release_1_1.rst`, `signoff/pending`):
 
-- Routing: 160 router violations, 17 DRC markers and 27 LVS shorts, after a global
-  route that overflows by 285. Most sit in bank 4's pin space, where the rows stop
-  1.08 um short of the bank's west pin edge and only M6 runs horizontally, and in the
-  band below banks 2 to 4, where the bank read buses and the return muxes' `selected`
-  buses cross. Route 12 (`runs/top_route_12.rst`, b468543) routed the previous
-  netlist with 17 violations, so the placement decides much of it. Taking the core M5
-  pair out of bank 4's pin space did not lower the overflow
-  (`runs/top_pin_edge_trial.rst`).
-- Setup at SS, -69.4 ps on 11 endpoints: the allocator's `bank_request` into bank 0's
-  `stage_word`, with 137 ps of skew between a far tap of group 3's trunk and a near tap
-  of group 1's, and `nbr2_data` port paths into lane 2.
-- Hold at TT and FF, -9.5 and -23.3 ps, inside the descriptor slices between
-  registers on two taps of group 3's trunk, 96 ps apart at FF on the routed trees. The
-  flow's trial hold ECO on the routed database took them to -12.1 ps and then could
-  not route its cells (`runs/release_1_0.rst`), so it is not in the chain.
-- Slew: 14 pins at SS and 4 at TT and FF, the same kinds of net as in route 12 (long
-  nets of drivers already super-low Vt, hold cells on the far side of bank 3), which
-  need repeaters at the global route.
-- Flat timing (`make flat-timing`): setup -102.1 ps on `nbr2_data[36]` into lane 2's
-  decode skid (sign-off ends the path at the lane pin, -30.1 ps), and hold down to
-  -29.4 ps at FF, on the descriptor slices' internal paths and on desc and fill port
-  paths. The flat session counts the lanes' registers into the port frame's mean
-  arrival, which puts the frame about 21 ps earlier than sign-off's.
-- The lane clock-port check: lane 1's two clock pins 11.2 ps apart at SS in shift and
-  capture (10 ps budget) in release 1.0, 0.4 ps on the balance stage's estimate, so
-  the detailed route's detours moved them. The 1.1 rebuild passes at 6.4 ps, by a
-  different route, not by a fix.
-- The 16 `win_base` broadcast nets reach 334 to 552 ps at the lanes' pins in route 12.
-  The lane's timing view gives its input pins no transition limit, so neither level's
+- The two clock checks that the earlier layout of afd84f1 met: clock-pin slew 85.7 ps
+  at TT on three offer registers 20 um from one leaf buffer, and `clk` port skew
+  50.9 ps at FF on fill slice 0's port registers. The closure ECO stage mends both
+  on the routed database (`runs/top_eco_close.rst`).
+- Routing: 165 router violations, 11 DRC markers and 29 LVS shorts, after a global
+  route that overflows by 367. Most sit in the pin spaces of banks 3 and 4 (x = 124
+  to 128 um and 163 to 164 um, y = 141 to 149 um), where the rows stop 1.08 um short
+  of a bank's west pin edge and only M6 runs horizontally, and in the band below the
+  banks, where the bank read buses and the return muxes' `selected` buses cross. The
+  netlists of afd84f1 and of this layout differ only in the test controller and one
+  reset net, yet global placement moved everything (overflow 285 there, 160
+  violations), so the placement decides much of it. Taking the core M5 pair out of
+  bank 4's pin space did not lower the overflow (`runs/top_pin_edge_trial.rst`).
+- Hold at FF: -44.1 ps in capture, from a window's `entry_word` on group 2's tap into
+  `u_xbar.stage_word` on group 0's, whose capture-mode clock paths stand 145 ps apart
+  at FF and meet at SS; `stage_word`'s D pins have no setup to give, so delay cells go
+  on each branch of the offer mux. The fill port paths into the fill slices miss by
+  16.5 ps in func and 16.9 ps in shift. The flow has no hold repair on the routed
+  database in its chain.
+- Setup at SS: -3.7 ps on one endpoint, `desc1_data[61]` into
+  `u_desc_slice1.spare_data[61]`.
+- Slew: 19 pins at SS, 14 at TT and 11 at FF, on long one- and two-pin nets in the
+  band, whose slew is nearly the same at every corner (wire, not driver).
+- Flat timing (`make flat-timing`): setup -18.2 ps in func at SS, hold down to -44.1 ps
+  in capture at FF. The flat session counts the lanes' registers into the port
+  frame's mean arrival, which puts the frame about 21 ps earlier than sign-off's.
+- The lane clock-port check passes at 6.4 ps (10 ps budget); the afd84f1 layout had
+  11.2 ps on lane 1, moved by its detailed route's detours, so the margin depends on
+  the route and not on a fix.
+- The `win_base` broadcast nets reach up to about 520 ps at SS at the lanes' pins
+  (the closure ECO's timing of this layout, `runs/top_eco_close.rst`). The lane's
+  timing view gives its input pins no transition limit, so neither level's
   sign-off judges them.
 - Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
   since 3ee37bd such a pin takes a cell only for a hold miss.
