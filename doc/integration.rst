@@ -256,14 +256,14 @@ Sign-off state
 --------------
 
 The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels.
-The partition gives SIGNOFF PASS. The top's whole run with the record renewed gives
-SIGNOFF OPEN, with the misses below on the pending list (``signoff/pending``).
+The partition gives SIGNOFF PASS. The top's whole run after its record was renewed
+gives SIGNOFF OPEN, with the misses below on the pending list (``signoff/pending``).
 
 ===============  ======================================================  ===================
 Level            Open items                                              Verdict
 ===============  ======================================================  ===================
 ``nse_lane``     none                                                    PASS, 29 passed
-``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks (table     OPEN, 23 passed
+``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks (table     OPEN, 24 passed
                  below)
 ===============  ======================================================  ===================
 

@@ -118,8 +118,13 @@ written them from the ECO's database; the figures equal those above::
 ``levels`` passes against the partition's SIGNOFF PASS, and ``record`` wrote the 17
 figures into ``runs/signoff.csv`` (N/A in that run, as ``--record`` compares
 nothing). The pending rows of both items were removed before the run.
-A whole run after the record's commit (0a3c275), without ``--record``, is given
-below when it ends.
+A whole run after the record's commit (0a3c275), without ``--record``, on the same
+build (``--out build/signoff/kenitra_nse-verify``, 10 jobs, 37 min, a CI run at 4
+threads beside it) compares those figures and passes ``record``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN kenitra_nse (not signed off): 24 passed; open: routing, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 What was not done
 -----------------

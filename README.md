@@ -14,7 +14,7 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 Main builds the layout of rebuild 1.1 (`runs/release_1_1.rst`): the RTL with the
 two changes under RTL freeze of 0d2168e and e428f1d, both levels by `make signoff`.
 **The design is not signed off.** The partition gives SIGNOFF PASS, 29 passed. The
-top gives SIGNOFF OPEN, 23 passed in the whole run with the record renewed
+top gives SIGNOFF OPEN, 24 passed, in a whole run after its record was renewed
 (`runs/release_1_1.rst`): open on routing (165 router violations, 11 DRC
 markers, 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps at FF
 in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew 85.7 ps
@@ -36,7 +36,7 @@ Exit criteria, with this layout's figures:
 
 | Criterion | Result |
 |---|---|
-| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN, 23 passed: setup misses in func at SS, hold misses at TT and FF in capture and at FF in func and shift |
+| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN, 24 passed: setup misses in func at SS, hold misses at TT and FF in capture and at FF in func and shift |
 | The shift simulation on the final netlists walks every chain and confirms the 30% edge limit | passes on both final netlists: partition 48 of 48, top 157 of 157 (eight chains of 2,377 and 2,378 flops, the busiest `test_clk` edge 25.2% of 19,017 scan flops) |
 | The sustained run shows 8 tuples per cycle | 8,000 tuples per 1,000 cycles on the RTL and in sign-off's gate-level `workload` runs on the top's final netlist |
 | Static IR holds for both workloads | top 1.92% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
@@ -71,7 +71,7 @@ column names another run.
 | Top static IR, func and shift workloads | at most 2.0% | 1.92% and 1.43% (sign-off's worst of both rails) | rebuild 1.1 |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | rebuild 1.1, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 23 passed | rebuild 1.1 |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 24 passed | rebuild 1.1 |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
