@@ -14,6 +14,13 @@ synth = "build/kenitra_nse/1_synth.v"
 odb = "build/kenitra_nse/9_final.odb"
 gds = "build/kenitra_nse/9_final.gds"
 
+# Own DRC deck on the whole GDS: the flow's deck drops M1 to M3 spacing
+# markers that touch an edge of the length class its rule leaves out, so gaps
+# under 18 nm at line ends and via landings go unjudged there. The deck's
+# comment says what it measures; tests/decks/run.sh shows it failing.
+[decks]
+own = ["signoff/decks/short_edge_gaps.drc"]
+
 # Modes
 [[mode]]
 name = "func"
