@@ -7,15 +7,17 @@
 # end or a via landing, and a long one is then judged by none of the four
 # rules. Every spacing rule of these layers is 18 nm or more, so any two facing
 # edges closer than 18 nm break the kit's rules whatever their lengths; this
-# deck measures exactly that, on the whole layout, flat, so that each marker
-# is in die coordinates. Sign-off runs it from decks.own in
+# deck measures exactly that, on the whole layout. It runs hierarchically
+# (deep): a marker between the top's own shapes is in die coordinates, one
+# inside a cell or partition in that cell's, with the cell's name. Flat, it ran
+# over 15 minutes on the top; deep, 263 s. Sign-off runs it from decks.own in
 # signoff/kenitra_nse.toml; tests/decks/run.sh shows it failing on a drawn gap.
 #
 # Inputs, as sign-off passes them: $input (GDS), $top_cell, $report.
 
 source($input, $top_cell)
 report("Own rules: M1 to M3 gaps at short edges", $report)
-flat
+deep
 verbose(false)
 
 m1 = input(19, 0)
