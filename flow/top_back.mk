@@ -201,9 +201,22 @@ $(eval $(call openroad_stage,top-eco-close,top-eco-slew,top_close,8_3_eco_close,
   flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
 
+# Supply ECO on the routed database (eco_supply.tcl)
+# Supply via stacks between M5 and M8 that the router's report puts in one
+# violation with a signal wire go; the wires stay. The route's report holds
+# for 8_2b_eco_slew.odb, since the setup and slew ECOs keep every wire.
+top_supply_BUILD    := $(top_back_BUILD)
+top_supply_SDC      := $(top_back_SDC)
+top_supply_SETTINGS  = ECO_INPUT=$(top_back_BUILD)/8_2b_eco_slew.odb \
+                       ECO_REPORT=$(top_back_BUILD)/reports/8_route_drc.rpt ECO_SUPPLY_MAX_STACKS=40
+top_supply_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4
+
+$(eval $(call openroad_stage,top-eco-supply,top-eco-slew,top_supply,8_2c_eco_supply, \
+  $(TOP_SCRIPTS)/eco_supply.tcl,$(top_back_BUILD)/8_2b_eco_slew.odb $(top_back_BUILD)/reports/8_route_drc.rpt))
+
 # Final database, DEF, netlist and SPEF
-$(eval $(call openroad_stage,top-final-db,top-eco-slew,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
+$(eval $(call openroad_stage,top-final-db,top-eco-supply,top_detail,9_final, \
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp
