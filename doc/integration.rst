@@ -255,9 +255,11 @@ enable is 0 from power-up, and ``test_clk`` may stay stopped.
 Sign-off state
 --------------
 
-The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels.
-The partition gives SIGNOFF PASS. The top's whole run after its record was renewed
-gives SIGNOFF OPEN, with the misses below on the pending list (``signoff/pending``).
+The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels,
+and the supply ECO of ``runs/top_supply_eco.rst`` takes 17 supply via stacks off its
+routed top. The partition gives SIGNOFF PASS. The top's whole run on that layout,
+after the partition's own run, gives SIGNOFF OPEN, with the misses below on the
+pending list (``signoff/pending``).
 
 ===============  ======================================================  ===================
 Level            Open items                                              Verdict
@@ -268,7 +270,7 @@ Level            Open items                                              Verdict
 ===============  ======================================================  ===================
 
 ======================  ==================================================================
-Top check               Figure in the rebuild
+Top check               Figure on the layout with the supply ECO
 ======================  ==================================================================
 slack                   Setup -3.7 ps at SS in func on one endpoint
                         (``desc1_data[61]`` into ``u_desc_slice1``). Hold -16.5 ps in
@@ -276,7 +278,8 @@ slack                   Setup -3.7 ps at SS in func on one endpoint
                         slices), -9.2 ps at TT and -44.1 ps at FF in capture (window
                         entry words into ``u_xbar.stage_word``). Every mode meets hold at
                         SS.
-routing, drc, lvs       165 router violations, 11 DRC markers in 6 rules, 29 shorts
+routing, drc, lvs       142 router violations, 11 DRC markers in 6 rules and one
+                        M2 gap of 8 nm (own deck), 29 shorts
 electrical              19 pins over the slew limit at SS, 14 at TT and 11 at FF. The
                         port buffer item, read by sign-off with each lane as an
                         abstract, is on the pending list as a ``tool:`` row; the

@@ -39,7 +39,8 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`release_1_0`                  sign-off    -69.4     -207     -23.3   285       17     4,649 um2
 :doc:`top_pin_edge_trial`           global rt.  -75.5     -2,297   -76.0   293       \-     4,566 um2
 :doc:`release_1_1`                  sign-off    -3.7      -4       -44.1   367       11     4,632 um2
-:doc:`top_eco_close`               ECO route   -554.3    -9,527   -32.8   \-        \-     \-
+:doc:`top_eco_close`                ECO route   -554.3    -9,527   -32.8   \-        \-     \-
+:doc:`top_supply_eco`               sign-off    -3.7      -4       -44.1   367       11     4,632 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs

@@ -11,16 +11,20 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ## Status
 
-Main builds the layout of rebuild 1.1 (`runs/release_1_1.rst`): the RTL with the
-two changes under RTL freeze of 0d2168e and e428f1d, both levels by `make signoff`.
-**The design is not signed off.** The partition gives SIGNOFF PASS, 29 passed. The
-top gives SIGNOFF OPEN, 24 passed, in a whole run after its record was renewed
-(`runs/release_1_1.rst`): open on routing (165 router violations, 11 DRC
-markers, 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps at FF
+Main builds the layout of rebuild 1.1 (`runs/release_1_1.rst`), the RTL with the
+two changes under RTL freeze of 0d2168e and e428f1d, with the supply ECO on its
+routed top (`make top-eco-supply`, `runs/top_supply_eco.rst`): the 17 supply via
+stacks that the router had left against signal wires are taken out, and no signal
+wire moves. **The design is not signed off.** The partition gives SIGNOFF PASS, 29
+passed. The top gives SIGNOFF OPEN, 24 passed, in a whole run on this layout after
+the partition's own run (`runs/top_supply_eco.rst`): open on routing (142 router
+violations; 11 markers of the flow's DRC deck in 6 rules and one M2 gap of 8 nm found
+by the own deck; 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps at FF
 in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew 85.7 ps
 at TT on 3 pins, `clk` port skew 50.9 ps at FF), each on the pending list. Of the
-project's own checks only flat timing fails. No `--release` run was made of this
-layout, and it would fail, since a release allows nothing open.
+project's own checks, run on rebuild 1.1 before the supply ECO and not since, only
+flat timing fails. No `--release` run was made of this layout, and it would fail,
+since a release allows nothing open.
 
 The closure ECO stage on this routed database (`make top-eco-close`,
 `flow/kenitra_nse/eco_close.tcl`) mends both clock checks; its second run had not
@@ -43,9 +47,10 @@ Exit criteria, with this layout's figures:
 
 ## Targets
 
-Figures of the layout that main builds, rebuild 1.1 of e428f1d (`runs/release_1_1.rst`,
-with the top's whole sign-off run there that renewed its record), unless the last
-column names another run.
+Figures of the layout that main builds, rebuild 1.1 of e428f1d (`runs/release_1_1.rst`)
+with the supply ECO on its routed top (`runs/top_supply_eco.rst`), unless the last
+column names another run. The whole top sign-off run on the layout with the ECO gave
+the figures of rebuild 1.1 except routing, DRC and IR, which name that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,11 +69,12 @@ column names another run.
 | Top hold, routed | 0 | SS meets in every mode; -16.5 ps (func) and -16.9 ps (shift) at FF, -9.2 ps at TT and -44.1 ps at FF in capture | rebuild 1.1 |
 | Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | rebuild 1.1 |
 | Top global route overflow | 0 | 367 after repair | rebuild 1.1 |
-| Top detailed route | no violation | 165 router violations after 13 passes | rebuild 1.1 |
+| Top detailed route | no violation | 142 router violations: 165 after 13 passes, 23 of them gone with the supply ECO | supply ECO |
+| Top DRC | no marker | 11 markers of the flow's deck in 6 rules, and one M2 gap of 8 nm (own deck `short_edge_gaps`) | supply ECO |
 | Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | rebuild 1.1 |
 | Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | rebuild 1.1 |
 | Top `clk` port skew, FF | at most 50 ps | 50.9 ps on 15 of 663 port registers | rebuild 1.1 |
-| Top static IR, func and shift workloads | at most 2.0% | 1.92% and 1.43% (sign-off's worst of both rails) | rebuild 1.1 |
+| Top static IR, func and shift workloads | at most 2.0% | 1.92% in func (supply ECO) and 1.43% in shift (rebuild 1.1, not run again), sign-off's worst of both rails | supply ECO, rebuild 1.1 |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | rebuild 1.1, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 24 passed | rebuild 1.1 |
@@ -114,8 +120,9 @@ previous RTL). The partition's RTL is unchanged.
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model, workload generator and Murphi protocol models |
 | `tests/cases/` | Test inputs the project generates (sustained workload) |
+| `tests/decks/` | Test of the own DRC deck on drawn layouts (`run.sh`, layouts from `fixtures.py`) |
 | `flow/` | Synthesis settings, SDC by level and mode, floorplan, grid, scan and placement stages |
-| `signoff/` | Sign-off configuration of each level, locked limits and the pending list |
+| `signoff/` | Sign-off configuration of each level, locked limits, the pending list and the own DRC deck (`decks/`) |
 | `scripts/` | CI sequence and the floorplan check |
 | `doc/` | Specification, interface, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -124,7 +131,7 @@ previous RTL). The partition's RTL is unchanged.
 
 The project needs the `signoff` command of this machine, which is its sign-off, and
 OpenROAD, OpenROAD-flow-scripts (synthesis only), Yosys, OpenSTA, Verilator, Icarus
-Verilog and Python 3. `make model` also needs the Debian package `rumur`. The ASAP7 kit
+Verilog, KLayout and Python 3. `make model` also needs the Debian package `rumur`. The ASAP7 kit
 comes from the flow's platform folder and nothing of it is copied here.
 
 Where `signoff` cannot serve this design, the item stays open in `signoff/pending`
@@ -136,17 +143,26 @@ with a reason that starts with `tool:`, and a check of the project's own stands 
   lane-port-buffers` (in `make own-checks`) reads both final netlists and requires
   that buffer behind every such port. It passes on this layout. Tried again
   with signoff 1.6d, which lists the same ports.
+- The flow's ASAP7 DRC deck, which `drc` runs, drops each M1, M2 or M3 spacing
+  marker that touches an edge of the length class its rule leaves out, so a gap
+  next to an edge of 36 nm or less (a line end, a via landing) is judged by no
+  rule: on drawn layouts it gave no marker for a 10 nm M2 gap at a wire end nor
+  for two long M2 wires 17 nm apart. The own deck
+  `signoff/decks/short_edge_gaps.drc` stands in: sign-off runs it on the whole GDS
+  (`decks.own`, items `own/short_edge_gaps/*`), and it measures every M1 to M3 gap
+  under 18 nm whatever the edges. `tests/decks/run.sh` (in `make ci`) shows it
+  failing on drawn gaps.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing check that `.ci/run` calls: reference model, sign-off function groups with coverage and mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
+| `make ci` | The landing check that `.ci/run` calls: reference model, the own DRC deck on drawn layouts, sign-off function groups with coverage and mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
 | `make bench` | The bench on the RTL through `signoff` |
 | `make model` | The Murphi models and the reference model |
 | `make lane-place`, `make top-place` | Each level to a placed database under `build/` |
 | `make lane-final lane-final-views` | The partition routed, its setup ECO, GDS and one timing view a corner |
-| `make top-final nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to its routed database and GDS |
+| `make top-final nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to its routed database (after the setup, slew and supply ECOs) and GDS |
 | `make signoff` | Both levels to GDS, `signoff` at each level in both workloads (the partition's runs beside the top's build), `make own-checks`, then `make views`; about five hours here at `NUM_CORES=12`, outside CI |
 | `make views` | Hand-off views of both levels from the routed databases into `build/views/` (GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, SDC of each mode) |
 | `make scan-flush-lane`, `make own-checks` | Shift simulation of the partition; the project's own checks on the final layouts |
@@ -173,8 +189,14 @@ Open, in the order the next work takes them, with this layout's figures and caus
   at TT on three offer registers 20 um from one leaf buffer, and `clk` port skew
   50.9 ps at FF on fill slice 0's port registers. The closure ECO stage mends both
   on the routed database (`runs/top_eco_close.rst`).
-- Routing: 165 router violations, 11 DRC markers and 29 LVS shorts, after a global
-  route that overflows by 367. Most sit in the pin spaces of banks 3 and 4 (x = 124
+- Routing: 142 router violations, 11 DRC markers of the flow's deck, one M2 gap of
+  8 nm from the own deck at (164.331, 145.341) um and 29 LVS shorts, after a global
+  route that overflows by 367. The supply ECO took out the via stacks in 23 of the
+  route's 165 violations, among them the M6 bends and spacings at bank 3's supply
+  landings; the rest join signal nets or sit at the banks' own M4 supply pins. A
+  trial route of 17 passes on the same global route left 69 violations, with no M2
+  gap but two M3 gaps under 18 nm, and was not signed off
+  (`runs/top_supply_eco.rst`). Most sit in the pin spaces of banks 3 and 4 (x = 124
   to 128 um and 163 to 164 um, y = 141 to 149 um), where the rows stop 1.08 um short
   of a bank's west pin edge and only M6 runs horizontally, and in the band below the
   banks, where the bank read buses and the return muxes' `selected` buses cross. The
