@@ -12,6 +12,14 @@ synth = "build/nse_lane/1_synth.v"
 odb = "build/nse_lane/9_final.odb"
 gds = "build/nse_lane/9_final.gds"
 
+# Own DRC deck on the whole GDS, as at the top (signoff/kenitra_nse.toml): the
+# flow's deck drops M1 to M3 spacing markers that touch an edge of the length
+# class its rule leaves out, so gaps under 18 nm at line ends and via landings
+# go unjudged there. The deck's comment says what it measures;
+# tests/decks/run.sh shows it failing.
+[decks]
+own = ["signoff/decks/short_edge_gaps.drc"]
+
 # Modes
 [[mode]]
 name = "func"

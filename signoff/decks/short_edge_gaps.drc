@@ -11,7 +11,8 @@
 # (deep): a marker between the top's own shapes is in die coordinates, one
 # inside a cell or partition in that cell's, with the cell's name. Flat, it ran
 # over 15 minutes on the top; deep, 263 s. Sign-off runs it from decks.own in
-# signoff/kenitra_nse.toml; tests/decks/run.sh shows it failing on a drawn gap.
+# signoff/kenitra_nse.toml and signoff/nse_lane.toml; tests/decks/run.sh shows
+# it failing on a drawn gap.
 #
 # Inputs, as sign-off passes them: $input (GDS), $top_cell, $report.
 
