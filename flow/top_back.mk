@@ -119,7 +119,7 @@ top-cts-modes: top-cts
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
 top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
-                       ROUTE_END_ITER=12
+                       ROUTE_END_ITER=16
 top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt-balance,top_detail,8_route, \
@@ -174,32 +174,42 @@ top-eco-slew: top-eco
 	  bash -c "$(top_slew_ENV) ECO_STEP=decide $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl && \
 	           $(top_slew_ENV) ECO_STEP=apply $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl"
 
-# Closure ECO on the routed database (eco_close.tcl)
-# ECO_PORT_SKEW_PS: a clk port register later than the port reference by more
-# than this at FF (the limit is 50 ps) gets a super-low Vt leaf driver.
-# ECO_CLOCK_SLEW_PS: a register clock pin over this at SS gets a clock buffer
-# of its own (the limit is 60 ps at TT, which read 0.92 of SS on such pins).
-# ECO_SLEW_PS: a net with an input pin over this at SS gets a repeater (the
-# limit is 320 ps at every corner). ECO_HOLD_MARGIN is in ps at SS and FF in
-# every mode, on up to ECO_HOLD_PATHS distinct paths to each endpoint. The
-# detailed route runs ECO_ROUTE_END_ITER + 1 passes (its passes 0 to 16
-# end before its pass 17, which rips up every wire again), again after
-# DRT-1231 at most ECO_ROUTE_TRIES times in all; ECO_ROUTE_DESTROY names nets
-# whose wires go before the first try.
-# ECO_ASK_THREADS is the thread count of each timing session; up to six run
-# side by side. A trial stage: top-final-db does not take its database.
+# Closure ECO on the routed database (eco_close.tcl), after the supply ECO
+# Margins are in ps. ECO_PORT_SKEW_PS: leaf drivers of clk port registers
+# later than this at FF after the port reference take the super-low Vt
+# flavour (the limit is 50 ps). ECO_CLOCK_SLEW_PS: a register clock pin over
+# this at SS gets a clock buffer of its own (the limit is 60 ps at TT, which
+# read 0.92 of SS on such pins). ECO_SLEW_PS: a net with an input pin over
+# this at SS on the stage's own extraction gets a repeater; the limit is 320
+# ps at every corner, and the stage read the band's nets about 1.25 times
+# sign-off's SS figure (616.6 ps against 493.3 ps on the worst), so 380 takes
+# the nets over the limit at TT in sign-off and few others. ECO_HOLD_MARGIN:
+# paths under it at SS or FF in any mode get cells, on up to ECO_HOLD_PATHS
+# distinct paths to each endpoint; -18 leaves 5 ps to the -23.3 ps of release
+# 1.0 and keeps the new cells few, since their nets route among held wires in
+# the crowded band (a margin of +8 took 161 cells, and the route left 84
+# violations, half of them within 0.5 um of a new cell).
+# ECO_REROUTE_NETS names nets (commas) that are routed again: _17193_ (M3 15
+# nm from a VSS via landing at (125.63, 145.82) um) and _21797_ (M3 line end
+# 17 nm from net10444's at (127.05, 144.80) um), the two gaps under 18 nm
+# that the own deck short_edge_gaps found in this route's GDS. The ECO's detailed route holds every other
+# signal net and runs ECO_ROUTE_END_ITER + 1 passes a round, in up to
+# ECO_ROUTE_ROUNDS rounds. ECO_ASK_THREADS is the thread count of each timing
+# session; up to six run side by side.
 top_close_BUILD    := $(top_back_BUILD)
 top_close_SDC      := $(top_back_SDC)
-top_close_SETTINGS  = $(top_route_SETTINGS) ECO_PORT_SKEW_PS=44 ECO_CLOCK_SLEW_PS=55 ECO_SLEW_PS=295 \
-                      ECO_HOLD_MARGIN=8 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL ECO_REPEATER=BUFx6f_ASAP7_75t_SL \
-                      ECO_HOLD_PATHS=8 ECO_ROUTE_END_ITER=16 ECO_ROUTE_TRIES=4 ECO_ROUTE_DESTROY= \
+top_close_SETTINGS  = $(top_route_SETTINGS) ECO_INPUT=$(top_back_BUILD)/8_2c_eco_supply.odb \
+                      ECO_PORT_SKEW_PS=44 ECO_CLOCK_SLEW_PS=55 ECO_SLEW_PS=380 \
+                      ECO_HOLD_MARGIN=-18 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL ECO_REPEATER=BUFx6f_ASAP7_75t_SL \
+                      ECO_HOLD_PATHS=8 ECO_REROUTE_NETS=_17193_,_21797_ \
+                      ECO_ROUTE_END_ITER=15 ECO_ROUTE_ROUNDS=2 \
                       ECO_ASK_THREADS=2
 top_close_OPENROAD := $(top_detail_OPENROAD)
 
-$(eval $(call openroad_stage,top-eco-close,top-eco-slew,top_close,8_3_eco_close, \
+$(eval $(call openroad_stage,top-eco-close,top-eco-supply,top_close,8_3_eco_close, \
   $(TOP_SCRIPTS)/eco_close.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/eco_common.tcl \
-  flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
-  $(top_back_BUILD)/8_2b_eco_slew.odb $(TOP_LANE_VIEW_FILES)))
+  $(TOP_SCRIPTS)/held_nets.py flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
+  $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
 
 # Supply ECO on the routed database (eco_supply.tcl)
 # Supply via stacks between M5 and M8 that the router's report puts in one
@@ -215,8 +225,8 @@ $(eval $(call openroad_stage,top-eco-supply,top-eco-slew,top_supply,8_2c_eco_sup
   $(TOP_SCRIPTS)/eco_supply.tcl,$(top_back_BUILD)/8_2b_eco_slew.odb $(top_back_BUILD)/reports/8_route_drc.rpt))
 
 # Final database, DEF, netlist and SPEF
-$(eval $(call openroad_stage,top-final-db,top-eco-supply,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
+$(eval $(call openroad_stage,top-final-db,top-eco-close,top_detail,9_final, \
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_3_eco_close.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp

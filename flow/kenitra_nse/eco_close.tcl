@@ -1,13 +1,13 @@
 # kenitra_nse closure ECO on the routed database (stage 8_3_eco_close)
 #
-# The rebuild that carried the test-controller and snapshot-reset fixes (the
-# top of runs/release_1_1.rst) was placed anew, and its routed layout missed
-# four limits that an earlier layout had met or missed by less: clock-pin slew
-# at TT on three offer registers at the far end of one leaf net, clk port skew
-# at FF on fill slice 0's registers (51 ps late against a limit of 50), hold at
-# FF in capture (stage_word from the window entries, 44 ps) and the fill slices'
-# port paths, and slew on long two-pin nets of the band. This stage mends them
-# on the routed database, keeping every other wire:
+# The rebuild that carried the test-controller and snapshot-reset fixes was
+# placed anew, and its routed layout missed limits that an earlier layout had
+# met or missed by less: clock-pin slew at TT on three offer registers at the
+# far end of one leaf net, clk port skew at FF on fill slice 0's registers,
+# hold at FF in capture (stage_word from the window entries) and on the fill
+# slices' port paths, and slew on long nets of the band. This stage mends them
+# on the routed database ECO_INPUT (after the supply ECO), keeping every other
+# wire:
 #
 # 1. Port skew: the leaf drivers of clk port registers that arrive at FF more
 #    than ECO_PORT_SKEW_PS after the port reference move to the super-low Vt
@@ -21,19 +21,19 @@
 # 4. Hold: each path under ECO_HOLD_MARGIN ps in func, shift or capture at SS
 #    or FF (up to ECO_HOLD_PATHS distinct paths an endpoint, since a register
 #    behind a wide mux misses on several branches) gets delay cells at the pin
-#    nearest the endpoint whose functional setup slack at SS pays for them. A
+#    nearest the endpoint whose functional setup slack at SS pays for them
+#    (where no pin has the setup for the whole need, as many buffers as the
+#    pin with most room pays for). A
 #    stage_word pin has no setup to give (0 ps at SS), while the window entry's
 #    own branch of the offer mux has, so the cells go there.
+# 5. Gaps: the nets that ECO_REROUTE_NETS names (with commas) lose their
+#    wires and are routed again.
 #
 # Every other cell stays locked; the new cells are legalized, the nets that
-# lost a pin lose their wires, the incremental global route makes guides for
-# them and the detailed route runs in a session of its own. A detailed route
-# on a routed database can stop with DRT-1231 (a pin without an access point)
-# on a net it was not asked to touch: those nets lose their wires too and the
-# route runs again, ECO_ROUTE_TRIES times at most. The nets named in
-# ECO_ROUTE_DESTROY, where an earlier run of this stage stopped so, lose their
-# wires before the first try, which then starts where that run's last try
-# started.
+# lost a pin lose their wires and the incremental global route makes guides
+# for them. The detailed route then routes those nets and the new ones alone,
+# with every other signal net held as fixed metal (held_nets.py), in rounds
+# (below, at the route).
 #
 # Each timing question is asked in a session of one corner and one mode, on
 # this stage's own extraction, as sign-off asks it.
@@ -243,7 +243,7 @@ if { [info exists ::eco_close_child] } {
 # The stage
 
 set reports $::env(BUILD_DIR)/reports
-set input $::env(BUILD_DIR)/8_2b_eco_slew.odb
+set input $::env(ECO_INPUT)
 set spef $::env(BUILD_DIR)/8_3_eco_close.spef
 set report $reports/8_3_eco_close.rpt
 set func_sdc $::env(SDC_FILE)
@@ -431,6 +431,9 @@ set hold_cells 0
 foreach entry [lsort -real -decreasing -index 0 [dict values $worst_need]] {
   lassign $entry - check slack pins corner need endpoint
   set chosen {}
+  # The pin with the most room for buffers, if no pin has the setup for the
+  # whole need: as many as its setup slack leaves room for
+  set partial {}
   foreach name $pins {
     if { [dict exists $taken $name] } {
       set chosen [list $name 0 taken]
@@ -457,6 +460,16 @@ foreach entry [lsort -real -decreasing -index 0 [dict values $worst_need]] {
       set chosen [list $name $small $scan_hold::small_cell $setup]
       break
     }
+    set room [expr { min($small, 4, int(floor(($setup - $scan_hold::setup_keep) / $scan_hold::small_setup))) }]
+    if { $room >= 1 && ($partial == {} || $room > [lindex $partial 1]) } {
+      set partial [list $name $room $scan_hold::small_cell $setup]
+    }
+  }
+  if { $chosen == {} && $partial != {} } {
+    set chosen $partial
+    eco_close::note [format "hold: %s %.1f ps in %s, no pin on its path has the setup for %.1f ps; %d of %d buffers at the pin with most room" \
+      $endpoint $slack $check $need [lindex $partial 1] \
+      [expr { int(ceil($need / [scan_hold::small_hold $corner])) }]]
   }
   if { $chosen == {} } {
     eco_close::note [format "hold: %s %.1f ps in %s, no pin on its path has the setup for %.1f ps" \
@@ -487,95 +500,171 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of the nets that lost a pin; the new nets have none
+# Wires of the nets that lost a pin, and of the nets that ECO_REROUTE_NETS
+# names (gaps that the own deck or sign-off's routing check found on this
+# route); the new nets have none
+set reroute_nets [lsearch -all -inline -not [split $::env(ECO_REROUTE_NETS) ,] {}]
+foreach name $reroute_nets {
+  if { [$block findNet $name] == "NULL" } {
+    error "ECO_REROUTE_NETS: no net $name"
+  }
+  lappend eco_close::changed $name
+}
 set destroyed [destroy_net_wires $eco_close::changed]
 global_route -end_incremental -congestion_report_file $reports/8_3_eco_close_congestion.rpt
 eco_close::note "cells added: [llength [new_instances $before]] ($hold_cells delay cells); wires destroyed on $destroyed nets"
-# Nets on which an earlier run of this stage's detailed route stopped with
-# DRT-1231 (ECO_ROUTE_DESTROY) lose their wires before the first try, as
-# after a stop, and keep their guides
-foreach name $::env(ECO_ROUTE_DESTROY) {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    error "ECO_ROUTE_DESTROY: no net $name"
-  }
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    error "ECO_ROUTE_DESTROY: $name has no wires"
-  }
-  odb::dbWire_destroy $wire
-}
-if { [llength $::env(ECO_ROUTE_DESTROY)] > 0 } {
-  eco_close::note "wires destroyed ahead of the detailed route (ECO_ROUTE_DESTROY): [join $::env(ECO_ROUTE_DESTROY) {, }]"
+if { [llength $reroute_nets] > 0 } {
+  eco_close::note "rerouted as named (ECO_REROUTE_NETS): [join $reroute_nets {, }]"
 }
 set placed $::env(BUILD_DIR)/8_3_eco_close_placed.odb
 write_db $placed
 file delete $ask_db
 
-# Detailed route in a session of its own, again after DRT-1231 with the wires
-# of the named pins' nets destroyed
-set routed $::env(BUILD_DIR)/8_3_eco_close_routed.odb
-set route_script $::env(BUILD_DIR)/eco_close_route.tcl
-set stream [open $route_script w]
-puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
-puts $stream "source [file dirname $eco_close::script]/back.tcl"
-puts $stream [list load_top_db $placed]
-puts $stream [list detailed_route -output_drc $reports/8_3_eco_close_drc.rpt \
-  -output_maze $::env(BUILD_DIR)/logs/8_3_eco_close_maze.log \
-  -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-puts $stream {
-# The filler cells of every Vt flavour
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-}
-puts $stream [list write_db $routed]
-close $stream
-set route_ok 0
-for { set try 1 } { $try <= $::env(ECO_ROUTE_TRIES) } { incr try } {
-  set log $::env(BUILD_DIR)/logs/8_3_eco_close_route_$try.log
-  file delete $routed
+# Detailed route of the changed and new nets alone, every other wire held
+# (held_nets.py). The router rips up the wires of every window that it works
+# on, so a plain detailed route on this database reroutes the whole top;
+# with the other nets special it can move only these. Sessions of their own:
+# pin access on the placed database (the router then reads the access points
+# from it, since it stops in writing them back with special signal nets),
+# then rounds of hold, route and release, and last the fillers and the
+# placement check (which counts held metal over a cell as a blocked layer).
+# A round's route ends after pass ECO_ROUTE_END_ITER; each later round, up to
+# ECO_ROUTE_ROUNDS in all, routes again every signal net of the last round's
+# violations, clock nets that this stage did not change aside, with all other
+# nets held, those that routed clean in the last round among them. A held net
+# freed so routes in the guides of the global route that it had. A round that
+# leaves no fewer violations than the one before is dropped and ends them.
+proc eco_close::run { what log command } {
   set start [clock seconds]
-  set failed [catch { exec openroad -exit -no_init -threads [ord::thread_count] $route_script > $log 2>@1 }]
-  set seconds [expr { [clock seconds] - $start }]
-  set stream [open $log]
-  set output [read $stream]
-  close $stream
-  if { !$failed && [file exists $routed] } {
-    eco_close::note "detailed route, try $try: $seconds s"
-    set route_ok 1
-    break
+  if { [catch { exec {*}$command > $log 2>@1 } message] } {
+    error "$what failed ($message), see $log"
   }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { [llength $pins] == 0 } {
-    error "detailed route failed without DRT-1231, see $log"
-  }
-  set nets {}
-  foreach {- name} $pins {
-    set iterm [$block findITerm $name]
-    if { $iterm == "NULL" } {
-      set iterm [eco_close::db_pin [string map {\\ ""} $name]]
-    }
-    set net [$iterm getNet]
-    lappend nets [$net getName]
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  eco_close::note "detailed route, try $try: DRT-1231 after $seconds s on [join [lsort -unique $nets] {, }]; their wires destroyed"
-  write_db $placed
-}
-if { !$route_ok } {
-  error "detailed route did not finish in $::env(ECO_ROUTE_TRIES) tries"
+  eco_close::note "$what: [expr { [clock seconds] - $start }] s"
 }
 
-set violations 0
-if { [file exists $reports/8_3_eco_close_drc.rpt] } {
-  set stream [open $reports/8_3_eco_close_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+# Signal nets of the violations in a router report, as the report names them
+proc eco_close::report_nets { report } {
+  set stream [open $report]
+  set text [read $stream]
   close $stream
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $names]]
 }
-eco_close::note "router violations after the ECO route: $violations"
-file rename -force $routed $::env(BUILD_DIR)/8_3_eco_close.odb
-file delete $placed $route_script
+
+set logs $::env(BUILD_DIR)/logs
+set here [file dirname $eco_close::script]
+set openroad [list openroad -exit -no_init -threads [ord::thread_count]]
+set held $::env(BUILD_DIR)/8_3_eco_close_held.odb
+set routed_held $::env(BUILD_DIR)/8_3_eco_close_routed_held.odb
+set released $::env(BUILD_DIR)/8_3_eco_close_released.odb
+set routed $::env(BUILD_DIR)/8_3_eco_close.odb
+set route_script $::env(BUILD_DIR)/eco_close_route.tcl
+
+set stream [open $route_script w]
+puts $stream "source $::env(FLOW_SCRIPTS)/load.tcl"
+puts $stream "source $here/back.tcl"
+puts $stream {load_top_db $::env(ECO_ROUTE_DB)}
+puts $stream {switch $::env(ECO_ROUTE_STEP) {
+  access {
+    pin_access
+  }
+  route {
+    detailed_route -no_pin_access -output_drc $::env(ECO_ROUTE_DRC) -output_maze $::env(ECO_ROUTE_MAZE) \
+      -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+  }
+  fill {
+    # The filler cells of every Vt flavour
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+  }
+}
+write_db $::env(ECO_ROUTE_OUT)}
+close $stream
+
+eco_close::run "pin access" $logs/8_3_eco_close_access.log \
+  [list env ECO_ROUTE_STEP=access ECO_ROUTE_DB=$placed ECO_ROUTE_OUT=$placed {*}$openroad $route_script]
+
+# Clock nets that this stage changed (the leaf nets that lost pins)
+set changed_clocks {}
+foreach name $eco_close::changed {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+    lappend changed_clocks [string map {\\ ""} $name]
+  }
+}
+set route_nets [lsort -unique $eco_close::changed]
+set source $placed
+for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
+  set drc $reports/8_3_eco_close_drc_$round.rpt
+  file delete $drc
+  eco_close::run "round $round: hold of all nets but [llength $route_nets] and the new ones" \
+    $logs/8_3_eco_close_hold_$round.log \
+    [list openroad -python -exit $here/held_nets.py hold $source $held {*}$route_nets]
+  eco_close::run "round $round: detailed route" $logs/8_3_eco_close_route_$round.log \
+    [list env ECO_ROUTE_STEP=route ECO_ROUTE_DB=$held ECO_ROUTE_OUT=$routed_held \
+       ECO_ROUTE_DRC=$drc ECO_ROUTE_MAZE=$logs/8_3_eco_close_maze_$round.log \
+       {*}$openroad $route_script]
+  eco_close::run "round $round: release of the held nets" $logs/8_3_eco_close_release_$round.log \
+    [list openroad -python -exit $here/held_nets.py release $routed_held $released $held $placed]
+  set source $released
+  # The router's report names the nets; the count of its last pass in the
+  # log, which also counts what it found between held shapes, tells whether
+  # a missing report means none
+  set stream [open $logs/8_3_eco_close_route_$round.log]
+  set counts [regexp -all -inline -line {DRT-0199\]\s+Number of violations = (\d+)} [read $stream]]
+  close $stream
+  if { [llength $counts] == 0 } {
+    error "round $round: no violation count in the router's log"
+  }
+  set logged [lindex $counts end]
+  set violations 0
+  set names {}
+  if { [file exists $drc] } {
+    lassign [eco_close::report_nets $drc] violations names
+  } elseif { $logged > 0 } {
+    error "round $round: the detailed route wrote no $drc"
+  }
+  eco_close::note "round $round: $violations router violations in its report ($logged in its log's last pass)"
+  # A round that leaves no fewer than the best before it is dropped, and the
+  # rounds end
+  if { $round > 1 && $violations >= $best } {
+    eco_close::note "round $round: dropped, round [expr { $round - 1 }] kept"
+    file rename -force $kept $released
+    break
+  }
+  set best $violations
+  set kept $::env(BUILD_DIR)/8_3_eco_close_kept.odb
+  file copy -force $released $kept
+  set route_nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if { $net == "NULL" } {
+      # A net that this stage made, not in this session's database: routed in
+      # this round, so it has a wire to destroy
+      lappend route_nets $name
+      continue
+    }
+    set type [$net getSigType]
+    if { $type == "POWER" || $type == "GROUND" } {
+      continue
+    }
+    if { $type == "CLOCK" && [lsearch -exact $changed_clocks [string map {\\ ""} $name]] < 0 } {
+      continue
+    }
+    lappend route_nets $name
+  }
+  set route_nets [lsort -unique $route_nets]
+  if { $violations == 0 || [llength $route_nets] == 0 } {
+    break
+  }
+}
+eco_close::run "fillers and placement check" $logs/8_3_eco_close_fill.log \
+  [list env ECO_ROUTE_STEP=fill ECO_ROUTE_DB=$released ECO_ROUTE_OUT=$routed {*}$openroad $route_script]
+file delete $placed $held $routed_held $released $kept $route_script
