@@ -264,7 +264,7 @@ pending list (``signoff/pending``).
 ===============  ======================================================  ===================
 Level            Open items                                              Verdict
 ===============  ======================================================  ===================
-``nse_lane``     none                                                    PASS, 29 passed
+``nse_lane``     none (the own deck runs here too)                       PASS, 29 passed
 ``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks (table     OPEN, 24 passed
                  below)
 ===============  ======================================================  ===================

@@ -119,7 +119,7 @@ top-cts-modes: top-cts
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
 top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
-                       ROUTE_END_ITER=16
+                       ROUTE_END_ITER=12
 top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt-balance,top_detail,8_route, \
@@ -175,6 +175,9 @@ top-eco-slew: top-eco
 	           $(top_slew_ENV) ECO_STEP=apply $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl"
 
 # Closure ECO on the routed database (eco_close.tcl), after the supply ECO
+# A trial outside the chain: top-final-db does not take its database. It ran
+# at 51aa466, whose chain routes 17 passes (ROUTE_END_ITER=16) and takes it
+# (runs/top_held_eco.rst); the settings below are that run's.
 # Margins are in ps. ECO_PORT_SKEW_PS: leaf drivers of clk port registers
 # later than this at FF after the port reference take the super-low Vt
 # flavour (the limit is 50 ps). ECO_CLOCK_SLEW_PS: a register clock pin over
@@ -192,7 +195,7 @@ top-eco-slew: top-eco
 # ECO_REROUTE_NETS names nets (commas) that are routed again: _17193_ (M3 15
 # nm from a VSS via landing at (125.63, 145.82) um) and _21797_ (M3 line end
 # 17 nm from net10444's at (127.05, 144.80) um), the two gaps under 18 nm
-# that the own deck short_edge_gaps found in this route's GDS. The ECO's detailed route holds every other
+# that the own deck short_edge_gaps found in the 17-pass route's GDS. The ECO's detailed route holds every other
 # signal net and runs ECO_ROUTE_END_ITER + 1 passes a round, in up to
 # ECO_ROUTE_ROUNDS rounds. ECO_ASK_THREADS is the thread count of each timing
 # session; up to six run side by side.
@@ -225,8 +228,8 @@ $(eval $(call openroad_stage,top-eco-supply,top-eco-slew,top_supply,8_2c_eco_sup
   $(TOP_SCRIPTS)/eco_supply.tcl,$(top_back_BUILD)/8_2b_eco_slew.odb $(top_back_BUILD)/reports/8_route_drc.rpt))
 
 # Final database, DEF, netlist and SPEF
-$(eval $(call openroad_stage,top-final-db,top-eco-close,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_3_eco_close.odb $(TOP_LANE_VIEW_FILES)))
+$(eval $(call openroad_stage,top-final-db,top-eco-supply,top_detail,9_final, \
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp

@@ -11,30 +11,37 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ## Status
 
-Main builds the layout of rebuild 1.1 (`runs/release_1_1.rst`), the RTL with the
-two changes under RTL freeze of 0d2168e and e428f1d, with the supply ECO on its
-routed top (`make top-eco-supply`, `runs/top_supply_eco.rst`): the 17 supply via
+Main builds the layout of 3488d91: rebuild 1.1 (`runs/release_1_1.rst`), the RTL
+with the two changes under RTL freeze of 0d2168e and e428f1d, with the supply ECO on
+its routed top (`make top-eco-supply`, `runs/top_supply_eco.rst`): the 17 supply via
 stacks that the router had left against signal wires are taken out, and no signal
 wire moves. **The design is not signed off.** The partition gives SIGNOFF PASS, 29
-passed. The top gives SIGNOFF OPEN, 24 passed, in a whole run on this layout after
-the partition's own run (`runs/top_supply_eco.rst`): open on routing (142 router
+passed, with the own DRC deck. The top gives SIGNOFF OPEN, 24 passed, in a
+whole run on this layout after the partition's own run: open on routing (142 router
 violations; 11 markers of the flow's DRC deck in 6 rules and one M2 gap of 8 nm found
-by the own deck; 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps at FF
-in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew 85.7 ps
-at TT on 3 pins, `clk` port skew 50.9 ps at FF), each on the pending list. Of the
-project's own checks, run on rebuild 1.1 before the supply ECO and not since, only
-flat timing fails. No `--release` run was made of this layout, and it would fail,
-since a release allows nothing open.
+by the own deck; 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps
+at FF in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew
+85.7 ps at TT on 3 pins, `clk` port skew 50.9 ps at FF), each on the pending list.
+The shift workload's power and IR were run again on this layout (1.43%). The
+project's own checks were last run whole on the trial layout of
+`runs/top_held_eco.rst` (all pass there but flat timing), not on this layout;
+`make own-checks` on it did not finish before this commit. No `--release` run was made of this layout, and it would fail, since a
+release allows nothing open.
 
-The closure ECO stage on this routed database (`make top-eco-close`,
-`flow/kenitra_nse/eco_close.tcl`) mends both clock checks; its second run had not
-finished its detailed route when it was stopped, so its layout is neither signed off
-nor in the chain (`runs/top_eco_close.rst`).
+This layout misses release 1.0's figures on both clock checks, capture hold at FF
+(-44.1 against -23.3 ps), LVS shorts (29 against 27), slew pins (19 / 14 / 11
+against 14 / 4 / 4) and flat hold, and it has the M2 gap. A trial layout on a route
+of 17 passes with the closure ECO (`runs/top_held_eco.rst`) passes both clock checks,
+has no gap under 18 nm, 13 LVS shorts and -23.9 ps of capture hold, but 51 DRC
+markers and 27 / 20 / 15 slew pins, so it does not replace this one.
 
-Two ECO scripts stand outside the chain and CI and run at the commits named here:
-`flow/kenitra_nse/eco_close.tcl` (`make top-eco-close`) at 09b4589, and the
-earlier routed-database hold trial `flow/kenitra_nse/eco_hold.tcl` (`make
-top-eco-hold`) at afd84f1, on that commit's database (`runs/release_1_0.rst`).
+ECO scripts outside the chain and CI, with the commits at which they run:
+`flow/kenitra_nse/eco_close.tcl` with `flow/kenitra_nse/held_nets.py` (`make
+top-eco-close`) at 51aa466, whose chain routes 17 passes and takes the closure ECO
+(`runs/top_held_eco.rst`); its earlier form, with a whole detailed route, at 09b4589
+(`runs/top_eco_close.rst`); and the routed-database hold trial
+`flow/kenitra_nse/eco_hold.tcl` (`make top-eco-hold`) at afd84f1, on that commit's
+database (`runs/release_1_0.rst`).
 
 Exit criteria, with this layout's figures:
 
@@ -70,11 +77,11 @@ the figures of rebuild 1.1 except routing, DRC and IR, which name that run.
 | Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | rebuild 1.1 |
 | Top global route overflow | 0 | 367 after repair | rebuild 1.1 |
 | Top detailed route | no violation | 142 router violations: 165 after 13 passes, 23 of them gone with the supply ECO | supply ECO |
-| Top DRC | no marker | 11 markers of the flow's deck in 6 rules, and one M2 gap of 8 nm (own deck `short_edge_gaps`) | supply ECO |
+| Top DRC | no marker | 11 markers of the flow's deck in 6 rules on the 10 um windows that sign-off draws (a fifth of the top's; the same on the default draw and on `--seed 6`), and one M2 gap of 8 nm from the own deck `short_edge_gaps` on the whole GDS | supply ECO |
 | Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | rebuild 1.1 |
 | Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | rebuild 1.1 |
 | Top `clk` port skew, FF | at most 50 ps | 50.9 ps on 15 of 663 port registers | rebuild 1.1 |
-| Top static IR, func and shift workloads | at most 2.0% | 1.92% in func (supply ECO) and 1.43% in shift (rebuild 1.1, not run again), sign-off's worst of both rails | supply ECO, rebuild 1.1 |
+| Top static IR, func and shift workloads | at most 2.0% | 1.92% in func and 1.43% in shift, sign-off's worst of both rails | supply ECO |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | rebuild 1.1, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
 | Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 24 passed | rebuild 1.1 |
@@ -149,7 +156,7 @@ with a reason that starts with `tool:`, and a check of the project's own stands 
   rule: on drawn layouts it gave no marker for a 10 nm M2 gap at a wire end nor
   for two long M2 wires 17 nm apart. The own deck
   `signoff/decks/short_edge_gaps.drc` stands in: sign-off runs it on the whole GDS
-  (`decks.own`, items `own/short_edge_gaps/*`), and it measures every M1 to M3 gap
+  at both levels (`decks.own`, items `own/short_edge_gaps/*`), and it measures every M1 to M3 gap
   under 18 nm whatever the edges. `tests/decks/run.sh` (in `make ci`) shows it
   failing on drawn gaps.
 
@@ -187,16 +194,19 @@ Open, in the order the next work takes them, with this layout's figures and caus
 
 - The two clock checks that the earlier layout of afd84f1 met: clock-pin slew 85.7 ps
   at TT on three offer registers 20 um from one leaf buffer, and `clk` port skew
-  50.9 ps at FF on fill slice 0's port registers. The closure ECO stage mends both
-  on the routed database (`runs/top_eco_close.rst`).
+  50.9 ps at FF on fill slice 0's port registers. The closure ECO mends both on the
+  17-pass route (`runs/top_held_eco.rst`, sign-off 30.4 ps and 46.5 ps); its route
+  of the changed nets among held ones left 45 corner-spacing markers beside them,
+  which its router did not count, and its repeaters on the `win_base` nets made
+  their own inputs new slew misses. Those two are the next work on it.
 - Routing: 142 router violations, 11 DRC markers of the flow's deck, one M2 gap of
   8 nm from the own deck at (164.331, 145.341) um and 29 LVS shorts, after a global
   route that overflows by 367. The supply ECO took out the via stacks in 23 of the
   route's 165 violations, among them the M6 bends and spacings at bank 3's supply
   landings; the rest join signal nets or sit at the banks' own M4 supply pins. A
-  trial route of 17 passes on the same global route left 69 violations, with no M2
-  gap but two M3 gaps under 18 nm, and was not signed off
-  (`runs/top_supply_eco.rst`). Most sit in the pin spaces of banks 3 and 4 (x = 124
+  trial route of 17 passes on the same global route left 69 violations, 49 after
+  the supply ECO, 2 DRC markers and 11 LVS shorts, with no M2 gap but two M3 gaps
+  under 18 nm, and -45.6 ps of capture hold at FF (`runs/top_held_eco.rst`). Most sit in the pin spaces of banks 3 and 4 (x = 124
   to 128 um and 163 to 164 um, y = 141 to 149 um), where the rows stop 1.08 um short
   of a bank's west pin edge and only M6 runs horizontally, and in the band below the
   banks, where the bank read buses and the return muxes' `selected` buses cross. The
