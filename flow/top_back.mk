@@ -195,10 +195,13 @@ top-eco-slew: top-eco
 # ECO_REROUTE_NETS names nets (commas) that are routed again: _17193_ (M3 15
 # nm from a VSS via landing at (125.63, 145.82) um) and _21797_ (M3 line end
 # 17 nm from net10444's at (127.05, 144.80) um), the two gaps under 18 nm
-# that the own deck short_edge_gaps found in the 17-pass route's GDS. The ECO's detailed route holds every other
-# signal net and runs ECO_ROUTE_END_ITER + 1 passes a round, in up to
-# ECO_ROUTE_ROUNDS rounds. ECO_ASK_THREADS is the thread count of each timing
-# session; up to six run side by side.
+# that the own deck short_edge_gaps found in the 17-pass route's GDS. The
+# ECO's detailed route holds every other signal net and runs
+# ECO_ROUTE_END_ITER + 1 passes a round, in up to ECO_ROUTE_ROUNDS rounds;
+# after each round near_shapes.py lists the metal of other nets too near the
+# nets that it routed, which the router did not count against held metal,
+# and the next round frees both nets of each such pair. ECO_ASK_THREADS is
+# the thread count of each timing session; up to six run side by side.
 top_close_BUILD    := $(top_back_BUILD)
 top_close_SDC      := $(top_back_SDC)
 top_close_SETTINGS  = $(top_route_SETTINGS) ECO_INPUT=$(top_back_BUILD)/8_2c_eco_supply.odb \
@@ -211,7 +214,8 @@ top_close_OPENROAD := $(top_detail_OPENROAD)
 
 $(eval $(call openroad_stage,top-eco-close,top-eco-supply,top_close,8_3_eco_close, \
   $(TOP_SCRIPTS)/eco_close.tcl,$(TOP_BACK_TCL) $(TOP_SCRIPTS)/scan_hold.tcl $(TOP_SCRIPTS)/eco_common.tcl \
-  $(TOP_SCRIPTS)/held_nets.py flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
+  $(TOP_SCRIPTS)/held_nets.py $(TOP_SCRIPTS)/near_shapes.py $(TOP_SCRIPTS)/def_patches.py \
+  flow/sdc/kenitra_nse_shift.sdc flow/sdc/kenitra_nse_capture.sdc \
   $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
 
 # Supply ECO on the routed database (eco_supply.tcl)

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # CI sequence: the model's self-test and workload, the own DRC deck on drawn
-# layouts, sign-off groups that need no layout (coverage among them), the
-# four-state run with test_clk stopped, the partition to global placement,
-# early sign-off at both levels and the floorplan check.
+# layouts, the closure ECO's spacing check on a drawn case, sign-off groups
+# that need no layout (coverage among them), the four-state run with test_clk
+# stopped, the partition to global placement, early sign-off at both levels
+# and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,7 @@ sustained_unchanged() {
 
 step model-sustained sustained_unchanged
 step own-deck-test tests/decks/run.sh
+step eco-near-test tests/eco/run.sh
 step top-function signoff run signoff/kenitra_nse.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 step top-xcheck-stopped make xcheck-rtl-stopped XCHECK_BUILD=build/ci/xcheck
 step lane-function signoff run signoff/nse_lane.toml -j "$threads" --only lock,design --out build/ci/signoff_lane_function

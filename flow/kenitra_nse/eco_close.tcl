@@ -17,7 +17,8 @@
 #    buffer of their own at their centre, fed from their leaf net.
 # 3. Slew: each net with an input pin over ECO_SLEW_PS at SS gets a repeater
 #    halfway between its driver and its far loads (those beyond half the
-#    driver's longest reach), which then drives them.
+#    driver's longest reach), which then drives them. Lane pins, which have
+#    no transition limit, are not judged and stay on the net.
 # 4. Hold: each path under ECO_HOLD_MARGIN ps in func, shift or capture at SS
 #    or FF (up to ECO_HOLD_PATHS distinct paths an endpoint, since a register
 #    behind a wide mux misses on several branches) gets delay cells at the pin
@@ -181,9 +182,15 @@ proc eco_close::slow_clock_pins { limit } {
 }
 
 # Nets with an input pin over LIMIT ps of slew, clock nets aside: "net NET PS"
+# A lane's pins have no transition limit in its view, so sign-off does not
+# judge them and neither does this stage: a net over the limit only at lane
+# pins (the win_base broadcast nets) is left alone.
 proc eco_close::slow_nets { limit } {
   set worst [dict create]
   foreach inst [get_cells *] {
+    if { [get_property [get_lib_cells -of_objects $inst] name] == "nse_lane" } {
+      continue
+    }
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       set slew [get_property $pin slew_max]
       if { $slew == "" || $slew <= $limit } {
@@ -376,12 +383,14 @@ foreach line [dict get $answers slew] {
     eco_close::note "slew: $name [format %.1f $slew] ps at SS, no cell drives it"
     continue
   }
-  # Pin positions: a lane's pins lie on its edge, far from its centre
+  # Pin positions: a lane's pins lie on its edge, far from its centre. Lane
+  # pins stay on the net: the repeater drives only cells whose slew sign-off
+  # judges, so that its own input is not left at the end of a long net.
   lassign [box_center [$driver getBBox]] dx dy
   set reach 0
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
+    if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] == "nse_lane" } {
       continue
     }
     lassign [box_center [$iterm getBBox]] lx ly
@@ -554,6 +563,26 @@ proc eco_close::report_nets { report } {
   return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $names]]
 }
 
+# Pairs of nets too near in a report of near_shapes.py: {count names}
+proc eco_close::near_pairs { report } {
+  set stream [open $report]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  if { ![regexp {^near_shapes (\d+)$} [lindex $lines end] -> count] || $count != [llength $lines] - 1 } {
+    error "$report: no count or a wrong one"
+  }
+  set names {}
+  foreach line [lrange $lines 0 end-1] {
+    set fields [split $line " "]
+    if { [llength $fields] != 8 || [lindex $fields 0] != "near" } {
+      error "$report: unread line: $line"
+    }
+    eco_close::note "  near: $line"
+    lappend names [lindex $fields 2] [lindex $fields 3]
+  }
+  return [list $count [lsort -unique $names]]
+}
+
 set logs $::env(BUILD_DIR)/logs
 set here [file dirname $eco_close::script]
 set openroad [list openroad -exit -no_init -threads [ord::thread_count]]
@@ -610,6 +639,12 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
        {*}$openroad $route_script]
   eco_close::run "round $round: release of the held nets" $logs/8_3_eco_close_release_$round.log \
     [list openroad -python -exit $here/held_nets.py release $routed_held $released $held $placed]
+  # Metal of other nets too near the nets that this round routed, which the
+  # router does not count against held metal (near_shapes.py)
+  set near $reports/8_3_eco_close_near_$round.rpt
+  eco_close::run "round $round: metal near its nets" $logs/8_3_eco_close_near_$round.log \
+    [list openroad -python -exit $here/near_shapes.py $released $held.routing $near]
+  lassign [eco_close::near_pairs $near] near_count near_names
   set source $released
   # The router's report names the nets; the count of its last pass in the
   # log, which also counts what it found between held shapes, tells whether
@@ -628,7 +663,9 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
   } elseif { $logged > 0 } {
     error "round $round: the detailed route wrote no $drc"
   }
-  eco_close::note "round $round: $violations router violations in its report ($logged in its log's last pass)"
+  eco_close::note "round $round: $violations router violations in its report ($logged in its log's last pass), $near_count pairs of nets too near"
+  set violations [expr { $violations + $near_count }]
+  set names [lsort -unique [concat $names $near_names]]
   # A round that leaves no fewer than the best before it is dropped, and the
   # rounds end
   if { $round > 1 && $violations >= $best } {
@@ -667,4 +704,4 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
 }
 eco_close::run "fillers and placement check" $logs/8_3_eco_close_fill.log \
   [list env ECO_ROUTE_STEP=fill ECO_ROUTE_DB=$released ECO_ROUTE_OUT=$routed {*}$openroad $route_script]
-file delete $placed $held $routed_held $released $kept $route_script
+file delete $placed $held $held.routing $routed_held $released $kept $route_script

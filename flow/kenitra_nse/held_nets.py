@@ -5,7 +5,9 @@
 #   shapes (segments, vias and the router's patches) as special wires, loses
 #   its guides and is marked special, so that the detailed router takes it as
 #   fixed metal and routes only the named nets and the nets without wires. The
-#   named nets lose their wires. Each held net keeps its own wire.
+#   named nets lose their wires. Each held net keeps its own wire. The
+#   nets left to route (the named ones and those without wires) are listed
+#   in OUT.odb.routing, one a line.
 # openroad -python held_nets.py release IN.odb OUT.odb HELD.odb GUIDES.odb
 #   The router leaves the special nets without wires: each held net takes its
 #   wire back from HELD.odb (the database that hold wrote), loses the copies
@@ -17,7 +19,7 @@
 # The path iterator of the database gives segments and vias but not the
 # router's patches (RECT in a DEF), so hold reads those from a DEF of the same
 # database. Net names compare without the escapes of a DEF or a router report.
-import odb, sys, time
+import odb, os, sys, time
 mode, src, dst = sys.argv[1:4]
 if mode not in ("hold", "release"):
     sys.exit(f"held_nets: no mode {mode}")
@@ -35,30 +37,10 @@ def wire_shapes(wire):
         while itr.getNextShape(ps):
             yield ps.shape
 if mode == "hold":
-    # Router patches (RECT in a DEF) are not among the path shapes: read them
-    # from a DEF of the same database
-    import os, re, collections
-    patches = collections.defaultdict(list)
-    definition = dst + ".nets.def"
-    odb.write_def(block, definition)
-    point = re.compile(r"(?:NEW|ROUTED) (\S+) [^(]*\( (-?\d+) (-?\d+) \) (?:MASK \d+ )?RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
-    in_nets = False
-    with open(definition) as stream:
-        for line in stream:
-            if line.startswith("NETS "):
-                in_nets = True
-            elif line.startswith("END NETS"):
-                break
-            elif in_nets:
-                if line.startswith("    - "):
-                    current = line.split()[1].replace("\\", "")
-                elif "RECT" in line:
-                    m = point.search(line)
-                    if not m:
-                        sys.exit("held_nets: unread patch line: " + line.strip())
-                    layer, x, y, x1, y1, x2, y2 = m.group(1), *map(int, m.groups()[1:])
-                    patches[current].append((layer, x + x1, y + y1, x + x2, y + y2))
-    os.remove(definition)
+    # Router patches (RECT in a DEF) are not among the path shapes
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from def_patches import read_patches
+    patches = read_patches(block, dst)
     tech = db.getTech()
     found = set()
     for net in block.getNets():
@@ -90,6 +72,12 @@ if mode == "hold":
         net.clearGuides()
         net.setSpecial()
         held += 1
+    # The nets that the route is to route: the named ones and those with no
+    # wire, one a line beside OUT.odb
+    with open(dst + ".routing", "w") as stream:
+        for net in block.getNets():
+            if net.getSigType() in signal and not net.isSpecial():
+                stream.write(net.getName() + "\n")
     left = set(patches) - names
     if left:
         sys.exit("held_nets: patches of nets not found: " + " ".join(sorted(left)[:5]))

@@ -127,6 +127,7 @@ previous RTL). The partition's RTL is unchanged.
 | `model/` | Reference model, workload generator and Murphi protocol models |
 | `tests/cases/` | Test inputs the project generates (sustained workload) |
 | `tests/decks/` | Test of the own DRC deck on drawn layouts (`run.sh`, layouts from `fixtures.py`) |
+| `tests/eco/` | Test of the closure ECO's spacing check `flow/kenitra_nse/near_shapes.py` on a drawn case (`run.sh`, case from `near_shapes_case.py`) |
 | `flow/` | Synthesis settings, SDC by level and mode, floorplan, grid, scan and placement stages |
 | `signoff/` | Sign-off configuration of each level, locked limits, the pending list and the own DRC deck (`decks/`) |
 | `scripts/` | CI sequence and the floorplan check |
@@ -163,7 +164,7 @@ with a reason that starts with `tool:`, and a check of the project's own stands 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing check that `.ci/run` calls: reference model, the own DRC deck on drawn layouts, sign-off function groups with coverage and mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
+| `make ci` | The landing check that `.ci/run` calls: reference model, the own DRC deck on drawn layouts, the closure ECO's spacing check on a drawn case, sign-off function groups with coverage and mutants, partition flow to global placement, early sign-off at both levels, floorplan check |
 | `make bench` | The bench on the RTL through `signoff` |
 | `make model` | The Murphi models and the reference model |
 | `make lane-place`, `make top-place` | Each level to a placed database under `build/` |
