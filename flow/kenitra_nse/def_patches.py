@@ -15,15 +15,15 @@ def read_patches(block, scratch):
     patches = collections.defaultdict(list)
     definition = scratch + ".nets.def"
     odb.write_def(block, definition)
-    scale = None
+    units_read = False
     in_nets = False
     with open(definition) as stream:
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-                scale = unit // units
-                if scale * units != unit:
-                    sys.exit("def_patches: DEF units do not divide the database's")
+                # coarser DEF units would round the patches
+                if int(line.split()[3]) != unit:
+                    sys.exit("def_patches: DEF units are not the database's")
+                units_read = True
             elif line.startswith("NETS "):
                 in_nets = True
             elif line.startswith("END NETS"):
@@ -33,9 +33,9 @@ def read_patches(block, scratch):
                     current = line.split()[1].replace("\\", "")
                 elif "RECT" in line:
                     m = POINT.search(line)
-                    if not m or scale is None:
+                    if not m or not units_read:
                         sys.exit("def_patches: unread patch line: " + line.strip())
                     layer, x, y, x1, y1, x2, y2 = m.group(1), *map(int, m.groups()[1:])
-                    patches[current].append((layer, *(scale * v for v in (x + x1, y + y1, x + x2, y + y2))))
+                    patches[current].append((layer, x + x1, y + y1, x + x2, y + y2))
     os.remove(definition)
     return patches

@@ -563,22 +563,30 @@ proc eco_close::report_nets { report } {
   return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $names]]
 }
 
-# Pairs of nets too near in a report of near_shapes.py: {count names}
+# Pairs of nets too near in a report of near_shapes.py, those that it did
+# not mend: {count names}
 proc eco_close::near_pairs { report } {
   set stream [open $report]
   set lines [split [string trim [read $stream]] "\n"]
   close $stream
-  if { ![regexp {^near_shapes (\d+)$} [lindex $lines end] -> count] || $count != [llength $lines] - 1 } {
+  if { ![regexp {^near_shapes (\d+) mended (\d+)$} [lindex $lines end] -> count mended]
+       || $count + $mended != [llength $lines] - 1 } {
     error "$report: no count or a wrong one"
   }
   set names {}
+  set left 0
   foreach line [lrange $lines 0 end-1] {
     set fields [split $line " "]
-    if { [llength $fields] != 8 || [lindex $fields 0] != "near" } {
+    if { [llength $fields] == 8 && [lindex $fields 0] == "near" } {
+      lappend names [lindex $fields 2] [lindex $fields 3]
+      incr left
+    } elseif { [llength $fields] != 9 || [lindex $fields 0] != "mended" } {
       error "$report: unread line: $line"
     }
-    eco_close::note "  near: $line"
-    lappend names [lindex $fields 2] [lindex $fields 3]
+    eco_close::note "  $line"
+  }
+  if { $left != $count } {
+    error "$report: $left pairs left, the count says $count"
   }
   return [list $count [lsort -unique $names]]
 }
@@ -640,10 +648,11 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
   eco_close::run "round $round: release of the held nets" $logs/8_3_eco_close_release_$round.log \
     [list openroad -python -exit $here/held_nets.py release $routed_held $released $held $placed]
   # Metal of other nets too near the nets that this round routed, which the
-  # router does not count against held metal (near_shapes.py)
+  # router does not count against held metal; near_shapes.py mends the
+  # corner pairs that have room and lists the rest
   set near $reports/8_3_eco_close_near_$round.rpt
   eco_close::run "round $round: metal near its nets" $logs/8_3_eco_close_near_$round.log \
-    [list openroad -python -exit $here/near_shapes.py $released $held.routing $near]
+    [list openroad -python -exit $here/near_shapes.py $released $held.routing $near $released]
   lassign [eco_close::near_pairs $near] near_count near_names
   set source $released
   # The router's report names the nets; the count of its last pass in the
@@ -663,7 +672,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
   } elseif { $logged > 0 } {
     error "round $round: the detailed route wrote no $drc"
   }
-  eco_close::note "round $round: $violations router violations in its report ($logged in its log's last pass), $near_count pairs of nets too near"
+  eco_close::note "round $round: $violations router violations in its report ($logged in its log's last pass), $near_count pairs of nets too near and not mended"
   set violations [expr { $violations + $near_count }]
   set names [lsort -unique [concat $names $near_names]]
   # A round that leaves no fewer than the best before it is dropped, and the

@@ -11,6 +11,8 @@ odb.read_lef(db, lef)
 tech = db.getTech()
 chip = odb.dbChip_create(db, tech)
 block = odb.dbBlock_create(chip, "near_case")
+# DEF units as fine as the database's, so that a DEF of it keeps every patch
+block.setDefUnits(tech.getDbUnitsPerMicron())
 unit = tech.getDbUnitsPerMicron()
 nm = lambda v: v * unit // 1000
 block.setDieArea(odb.Rect(0, 0, nm(10000), nm(10000)))
@@ -47,6 +49,18 @@ wire("f", "M3", [(1500, 900), (1500, 1100)])
 # diagonally: not reported
 wire("h", "M2", [(5000, 5000), (5100, 5000)], "VIA23", [(5100, 5300)])
 wire("i", "M3", [(5135, 4900), (5135, 4950)])
+# The routed net j and net k on the next M2 track: line ends 3 nm apart
+# along the track, 18 nm across it (corner to corner 18.2 nm): reported,
+# and mended by a 5 nm patch on j's end
+wire("j", "M2", [(6000, 6000), (7000, 6000)])
+wire("k", "M2", [(7021, 6036), (8000, 6036)])
+# The same corner between the routed net m and net n, but net o on m's track
+# 15 nm past where m's patch would end, and net p on n's track 22 nm past
+# where n's would end (the end-to-end rule wants 31 nm): reported, not mended
+wire("m", "M2", [(6000, 7000), (7000, 7000)])
+wire("n", "M2", [(7021, 7036), (8000, 7036)])
+wire("o", "M2", [(7038, 7000), (7500, 7000)])
+wire("p", "M2", [(6969, 7036), (6976, 7036)])
 # A supply strap on M2 13 nm below a's lower edge: reported
 vss = odb.dbNet_create(block, "VSS")
 vss.setSpecial()
@@ -55,4 +69,4 @@ strap = odb.dbSWire_create(vss, "ROUTED")
 odb.dbSBox_create(strap, tech.findLayer("M2"), nm(0), nm(960), nm(3000), nm(978), "STRIPE")
 odb.write_db(db, out)
 with open(listing, "w") as stream:
-    stream.write("a\nh\n")
+    stream.write("a\nh\nj\nm\n")
