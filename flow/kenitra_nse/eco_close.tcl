@@ -23,8 +23,9 @@
 #    or FF (up to ECO_HOLD_PATHS distinct paths an endpoint, since a register
 #    behind a wide mux misses on several branches) gets delay cells at the pin
 #    nearest the endpoint whose functional setup slack at SS pays for them
-#    (where no pin has the setup for the whole need, as many buffers as the
-#    pin with most room pays for). A
+#    (where no pin has the setup for the whole need, the BUFx2 of regular and
+#    super-low Vt that give the most hold for the setup of the pin with most
+#    room, eco_close::partial_fill). A
 #    stage_word pin has no setup to give (0 ps at SS), while the window entry's
 #    own branch of the offer mux has, so the cells go there.
 # 5. Gaps: the nets that ECO_REROUTE_NETS names (with commas) lose their
@@ -291,6 +292,50 @@ proc eco_close::split_net { master_name loads x y kind } {
   return $cell
 }
 
+# Buffers for a path whose pins have less setup than its whole hold need:
+# at most 4 BUFx2 of the regular and super-low Vt flavours whose setup at SS
+# (scan_hold::small_setup for the regular one, FILL_SL_SETUP for the other)
+# fits in ROOM ps: the fewest that give NEED ps of hold at CORNER, or where
+# none do, those that give the most.
+# The super-low Vt buffer gives 0.66 of the regular one's delay at SS and
+# 0.75 at FF (the kit's tables at 10 ps of slew and 1.44 fF: 17.3 against
+# 26.3 ps at SS, 10.8 against 14.4 ps at FF), so where room is left after
+# the regular ones it may fit one or two more. Returns {MASTERS HOLD_PS}.
+namespace eval eco_close {
+  variable fill_sl_cell BUFx2_ASAP7_75t_SL
+  variable fill_sl_setup 20.0
+}
+proc eco_close::partial_fill { room corner need } {
+  variable fill_sl_cell
+  variable fill_sl_setup
+  set regular_hold [scan_hold::small_hold $corner]
+  set sl_hold [expr { $regular_hold * ($corner == "fast" ? 0.75 : 0.66) }]
+  set best {}
+  set best_hold 0.0
+  set best_meets 0
+  for { set regular 0 } { $regular <= 4 } { incr regular } {
+    for { set fast 0 } { $regular + $fast <= 4 } { incr fast } {
+      set cells [expr { $regular + $fast }]
+      if { $cells == 0 || $regular * $scan_hold::small_setup + $fast * $fill_sl_setup > $room } {
+        continue
+      }
+      set hold [expr { $regular * $regular_hold + $fast * $sl_hold }]
+      set meets [expr { $hold >= $need }]
+      # Among fills that meet the need the fewest cells (then the most hold),
+      # else the most hold
+      if { $best == {}
+           || ($meets && !$best_meets)
+           || ($meets && ($cells < [llength $best] || ($cells == [llength $best] && $hold > $best_hold)))
+           || (!$meets && !$best_meets && $hold > $best_hold) } {
+        set best [concat [lrepeat $regular $scan_hold::small_cell] [lrepeat $fast $fill_sl_cell]]
+        set best_hold $hold
+        set best_meets $meets
+      }
+    }
+  }
+  return [list $best $best_hold]
+}
+
 proc eco_close::centre { iterms } {
   set x 0
   set y 0
@@ -469,16 +514,15 @@ foreach entry [lsort -real -decreasing -index 0 [dict values $worst_need]] {
       set chosen [list $name $small $scan_hold::small_cell $setup]
       break
     }
-    set room [expr { min($small, 4, int(floor(($setup - $scan_hold::setup_keep) / $scan_hold::small_setup))) }]
-    if { $room >= 1 && ($partial == {} || $room > [lindex $partial 1]) } {
-      set partial [list $name $room $scan_hold::small_cell $setup]
+    lassign [eco_close::partial_fill [expr { $setup - $scan_hold::setup_keep }] $corner $need] masters gain
+    if { $gain > 0 && ($partial == {} || $gain > [lindex $partial 4]) } {
+      set partial [list $name [llength $masters] $masters $setup $gain]
     }
   }
   if { $chosen == {} && $partial != {} } {
-    set chosen $partial
-    eco_close::note [format "hold: %s %.1f ps in %s, no pin on its path has the setup for %.1f ps; %d of %d buffers at the pin with most room" \
-      $endpoint $slack $check $need [lindex $partial 1] \
-      [expr { int(ceil($need / [scan_hold::small_hold $corner])) }]]
+    set chosen [lrange $partial 0 3]
+    eco_close::note [format "hold: %s %.1f ps in %s, no pin on its path has the setup for %.1f ps; buffers for about %.1f ps at the pin with most room" \
+      $endpoint $slack $check $need [lindex $partial 4]]
   }
   if { $chosen == {} } {
     eco_close::note [format "hold: %s %.1f ps in %s, no pin on its path has the setup for %.1f ps" \
@@ -493,12 +537,16 @@ foreach entry [lsort -real -decreasing -index 0 [dict values $worst_need]] {
   }
   dict set taken $name 1
   set sta_pin [sta::find_pin $name]
-  for { set i 0 } { $i < $count } { incr i } {
-    scan_hold::insert_cell $sta_pin $master hold_eco_$hold_cells hold_eco_${hold_cells}_net
+  # One master for all, or a list of one master a cell
+  if { [llength $master] == 1 } {
+    set master [lrepeat $count $master]
+  }
+  foreach cell_master $master {
+    scan_hold::insert_cell $sta_pin $cell_master hold_eco_$hold_cells hold_eco_${hold_cells}_net
     incr hold_cells
   }
-  eco_close::note [format "hold: %s %.1f ps in %s: %d %s at %s (setup %.1f ps at SS)" \
-    $endpoint $slack $check $count $master $name $setup]
+  eco_close::note [format "hold: %s %.1f ps in %s: %d cells (%s) at %s (setup %.1f ps at SS)" \
+    $endpoint $slack $check $count [join [lsort -unique $master] ", "] $name $setup]
 }
 foreach name $scan_hold::changed_nets {
   lappend eco_close::changed $name
