@@ -189,7 +189,7 @@ proc eco_close::slow_clock_pins { limit } {
 proc eco_close::slow_nets { limit } {
   set worst [dict create]
   foreach inst [get_cells *] {
-    if { [get_property [get_lib_cells -of_objects $inst] name] == "nse_lane" } {
+    if { [get_property $inst ref_name] == "nse_lane" } {
       continue
     }
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
