@@ -4,9 +4,13 @@ Integration notes
 These notes are for the tile owner who places Kenitra-NSE beside the tile's stream
 buffer, apply unit and dispatcher. They say what the block needs from the tile and
 what the hand-off holds. The ports and registers themselves are in :doc:`interface`.
-Every figure here comes from rebuild 1.1 of e428f1d (``runs/release_1_1.rst``), the
-layout that main builds, unless another run is named. It signs off the partition and
-not the top, whose misses are listed under `Sign-off state`_.
+The layout that main builds is rebuild 1.1's placement and global route with a
+17-pass detailed route and the supply and closure ECOs (``runs/top_held_eco_2.rst``).
+The sign-off state below is that layout's. The other figures here come from rebuild
+1.1 of e428f1d (``runs/release_1_1.rst``), whose clock tree and views the ECOs change
+only at a few leaf drivers and cells; they were not measured again on this layout,
+unless another run is named. The partition is signed off and the top is not; its
+misses are listed under `Sign-off state`_.
 
 Outline
 -------
@@ -119,9 +123,10 @@ capture  ``capture_clk``  19,045     844 to 932  88    430 to 543  113   830 / 5
 Most of the skew is inside the top's own registers (64 ps on ``clk`` at SS, against
 33 ps over the lanes' registers), where the far taps of a group's trunk run late
 against its near taps. ``test_clk`` reaches only the test controller's registers.
-Sign-off finds 15 of the top's 663 ``clk`` port registers more than 50 ps from the
-mean at FF in func (50.9 ps the farthest, in fill slice 0), which is on the pending
-list.
+On rebuild 1.1 sign-off found 15 of the top's 663 ``clk`` port registers more than
+50 ps from the mean at FF in func (50.9 ps the farthest, in fill slice 0); the
+closure ECO moves their leaf drivers to the super-low Vt flavour, and on the layout
+that main builds the check passes (46.1 ps at FF).
 
 At the lanes' clock pins in shift and capture, the two ports of a lane differ by up to
 6.4 ps at SS (lanes 1 and 3), 4.8 ps at TT and 3.6 ps at FF, against a budget of 10
@@ -255,39 +260,33 @@ enable is 0 from power-up, and ``test_clk`` may stay stopped.
 Sign-off state
 --------------
 
-The rebuild of ``runs/release_1_1.rst`` carries the current RTL through both levels,
-and the supply ECO of ``runs/top_supply_eco.rst`` takes 17 supply via stacks off its
-routed top. The partition gives SIGNOFF PASS. The top's whole run on that layout,
-after the partition's own run, gives SIGNOFF OPEN, with the misses below on the
-pending list (``signoff/pending``).
+The layout that main builds carries the current RTL through both levels: rebuild
+1.1's placement and global route, a 17-pass detailed route, the supply ECO of
+``runs/top_supply_eco.rst`` and the closure ECO of ``runs/top_held_eco_2.rst``. The
+partition gives SIGNOFF PASS. The top's whole run on that layout, after the
+partition's own run, gives SIGNOFF FAIL, 23 passed, on the pending list of the layout before it (two clock rows with no miss left, since removed, and the record's hold figure, since renewed), with the misses below on the pending list
+(``signoff/pending``).
 
 ===============  ======================================================  ===================
 Level            Open items                                              Verdict
 ===============  ======================================================  ===================
 ``nse_lane``     none (the own deck runs here too)                       PASS, 29 passed
-``kenitra_nse``  routing, drc, lvs, slack, electrical, clocks (table     OPEN, 24 passed
-                 below)
+``kenitra_nse``  routing, drc, lvs, slack, electrical (table below)      FAIL, 23 passed
 ===============  ======================================================  ===================
 
 ======================  ==================================================================
-Top check               Figure on the layout with the supply ECO
+Top check               Figure on the layout that main builds
 ======================  ==================================================================
-slack                   Setup -3.7 ps at SS in func on one endpoint
-                        (``desc1_data[61]`` into ``u_desc_slice1``). Hold -16.5 ps in
-                        func and -16.9 ps in shift at FF (fill port paths into the fill
-                        slices), -9.2 ps at TT and -44.1 ps at FF in capture (window
-                        entry words into ``u_xbar.stage_word``). Every mode meets hold at
-                        SS.
-routing, drc, lvs       142 router violations, 11 DRC markers in 6 rules and one
-                        M2 gap of 8 nm (own deck), 29 shorts
-electrical              19 pins over the slew limit at SS, 14 at TT and 11 at FF. The
+slack                   Setup -12.5 ps at SS in func on 3 endpoints (``fill_data[3]``
+                        into fill slice 0). Hold at FF -7.5 ps in func, -3.4 ps in
+                        shift and -18.1 ps in capture (a window's entry word into
+                        ``u_xbar.stage_word[9]``). Every mode meets hold at SS and TT.
+routing, drc, lvs       43 router violations, 2 DRC markers (M4.AUX.3) and no gap under 18 nm, 11 shorts
+electrical              15 pins over the slew limit at SS, 8 at TT and 4 at FF. The
                         port buffer item, read by sign-off with each lane as an
                         abstract, is on the pending list as a ``tool:`` row; the
                         project's own check finds every such port buffered inside its
                         lane.
-clocks                  Clock-pin slew 85.7 ps at TT on 3 pins (limit 60 ps), and 15
-                        ``clk`` port registers up to 50.9 ps from the mean arrival at FF
-                        (limit 50 ps)
 ======================  ==================================================================
 
 Estimates
@@ -319,8 +318,8 @@ below, and is written again only when the content of its inputs changes. A missi
 database stops the target with its name before any view is written. The phase and
 chain map is in :doc:`scan`.
 
-The top's views describe the routed layout of rebuild 1.1, with the open
-misses listed under `Sign-off state`_.
+``make views`` writes the top's views from the layout that main builds, with the
+open misses listed under `Sign-off state`_.
 
 ========  ==============================  ==========================================
 View      Files and make target           Written from

@@ -116,10 +116,13 @@ top-cts-modes: top-cts
 # still falling fast, so seven passes. On runs/top_route_9.rst those seven
 # passes took 79 minutes and left 24,309, 7,412, 7,076, 1,535, 754, 446 and 368
 # violations, the last three passes under four minutes each: thirteen passes.
+# Passes 13 to 16 took the violations of the rebuilt layout from 114 to 69
+# (runs/top_held_eco.rst), and the closure ECO's rounds route among the
+# wires that they leave: seventeen passes.
 top_detail_BUILD    := $(top_back_BUILD)
 top_detail_SDC      := $(top_back_SDC)
 top_detail_SETTINGS  = $(top_route_SETTINGS) ROUTE_MIN_SETUP_PS=300 ROUTE_MAX_OVERFLOW=500 \
-                       ROUTE_END_ITER=12
+                       ROUTE_END_ITER=16
 top_detail_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 12
 
 $(eval $(call openroad_stage,top-route,top-grt-balance,top_detail,8_route, \
@@ -175,9 +178,6 @@ top-eco-slew: top-eco
 	           $(top_slew_ENV) ECO_STEP=apply $(top_detail_OPENROAD) $(TOP_SCRIPTS)/eco_slew.tcl"
 
 # Closure ECO on the routed database (eco_close.tcl), after the supply ECO
-# A trial outside the chain: top-final-db does not take its database. It ran
-# at 51aa466, whose chain routes 17 passes (ROUTE_END_ITER=16) and takes it
-# (runs/top_held_eco.rst); the settings below are that run's.
 # Margins are in ps. ECO_PORT_SKEW_PS: leaf drivers of clk port registers
 # later than this at FF after the port reference take the super-low Vt
 # flavour (the limit is 50 ps). ECO_CLOCK_SLEW_PS: a register clock pin over
@@ -232,8 +232,8 @@ $(eval $(call openroad_stage,top-eco-supply,top-eco-slew,top_supply,8_2c_eco_sup
   $(TOP_SCRIPTS)/eco_supply.tcl,$(top_back_BUILD)/8_2b_eco_slew.odb $(top_back_BUILD)/reports/8_route_drc.rpt))
 
 # Final database, DEF, netlist and SPEF
-$(eval $(call openroad_stage,top-final-db,top-eco-supply,top_detail,9_final, \
-  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_2c_eco_supply.odb $(TOP_LANE_VIEW_FILES)))
+$(eval $(call openroad_stage,top-final-db,top-eco-close,top_detail,9_final, \
+  $(TOP_SCRIPTS)/final.tcl,$(TOP_BACK_TCL) $(FLOW_SCRIPTS)/hold_cells.tcl $(top_back_BUILD)/8_3_eco_close.odb $(TOP_LANE_VIEW_FILES)))
 
 # GDS
 # The lane's layout goes in when its routed run has streamed it. The stamp

@@ -42,6 +42,7 @@ Run                                 Stage       WNS       TNS      Hold    Overf
 :doc:`top_eco_close`                ECO route   -554.3    -9,527   -32.8   \-        \-     \-
 :doc:`top_supply_eco`               sign-off    -3.7      -4       -44.1   367       11     4,632 um2
 :doc:`top_held_eco`                 sign-off    -10.7     -16      -23.9   367       51     4,636 um2
+:doc:`top_held_eco_2`               sign-off    -12.5     -20      -18.1   367       2      4,635 um2
 ==================================  ==========  ========  =======  ======  ========  =====  ==========
 
 Function runs

@@ -8,11 +8,11 @@ kenitra_nse,core_area_um2,54159.7
 kenitra_nse,die_area_um2,55194
 kenitra_nse,excepted_endpoints,328
 kenitra_nse,exceptions,25
-kenitra_nse,hold_slack_ns,-0.044123
+kenitra_nse,hold_slack_ns,-0.018092
 kenitra_nse,max_delays_ns,1
 kenitra_nse,period_ns,1
 kenitra_nse,power_mw,217.64
-kenitra_nse,setup_slack_ns,-0.003663
+kenitra_nse,setup_slack_ns,-0.012505
 kenitra_nse,synth_cells,28280
 kenitra_nse,timed_endpoints,39835
 kenitra_nse,wire_length_um,538986

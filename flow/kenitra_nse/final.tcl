@@ -4,7 +4,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source [file dirname [info script]]/back.tcl
 # The constraints come after the extraction, so that the port budgets take
 # their reference register on the routed parasitics (load_top in back.tcl).
-load_top_db $::env(BUILD_DIR)/8_2c_eco_supply.odb
+load_top_db $::env(BUILD_DIR)/8_3_eco_close.odb
 
 set reports $::env(BUILD_DIR)/reports
 set final $::env(BUILD_DIR)/9_final

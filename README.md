@@ -11,52 +11,50 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ## Status
 
-Main builds the layout of 3488d91: rebuild 1.1 (`runs/release_1_1.rst`), the RTL
-with the two changes under RTL freeze of 0d2168e and e428f1d, with the supply ECO on
-its routed top (`make top-eco-supply`, `runs/top_supply_eco.rst`): the 17 supply via
-stacks that the router had left against signal wires are taken out, and no signal
-wire moves. **The design is not signed off.** The partition gives SIGNOFF PASS, 29
-passed, with the own DRC deck. The top gives SIGNOFF OPEN, 24 passed, in a
-whole run on this layout after the partition's own run: open on routing (142 router
-violations; 11 markers of the flow's DRC deck in 6 rules and one M2 gap of 8 nm found
-by the own deck; 29 LVS shorts), setup (-3.7 ps at SS on one endpoint), hold (-44.1 ps
-at FF in capture), slew (19 pins at SS) and the two clock checks (clock-pin slew
-85.7 ps at TT on 3 pins, `clk` port skew 50.9 ps at FF), each on the pending list.
-The shift workload's power and IR were run again on this layout (1.43%), and so
-was `make own-checks`: all pass but flat timing (setup -18.2 ps, hold -44.1 ps). No
-`--release` run was made of this layout, and it would fail, since a release allows
-nothing open.
+Main builds the layout of the commit that brought in `runs/top_held_eco_2.rst`: the RTL
+with the two changes under RTL freeze of 0d2168e and e428f1d, rebuild 1.1's placement
+and global route, a detailed route of 17 passes, the setup, slew and supply ECOs
+(`make top-eco-supply`, `runs/top_supply_eco.rst`) and the closure ECO (`make
+top-eco-close`), which mends the clock-pin slew, the `clk` port skew, capture hold and
+slew on the routed database and routes its changed nets among held ones. **The design
+is not signed off.** The partition gives SIGNOFF PASS, 29 passed, with the own DRC
+deck. On the top, the whole sign-off run inside `make signoff`, after the partition's own run, gives SIGNOFF FAIL, 23 passed, on the pending list of 3488d91's layout: clocks failed only on its two clock rows, which no longer had a miss and are gone, and record on the hold figure, which moved by more than 2% of the period; `signoff run --only slack,clocks --record` then renewed `runs/signoff.csv` (slack open, clocks 27 of 27 passed). A second whole run on the renewed list had not ended at this commit. Both clock checks pass (clock-pin slew 30.3 ps at TT,
+`clk` port skew 46.1 ps at FF). Open, each on the pending list: routing (43 router
+violations, 2 markers of the flow's DRC deck, 11 LVS shorts; the own deck finds no
+gap under 18 nm), setup (-12.5 ps at SS on 3 endpoints), hold (-18.1 ps at FF in
+capture) and slew (15 / 8 / 4 pins at SS / TT / FF). The shift workload's power and
+IR (1.43%) and `make own-checks` ran on this layout: at this commit flat timing had failed (setup -16.8 ps, hold -24.9 ps) and the clock-skew check had passed (lane clock ports 6.6 ps apart at most); the rest of `make own-checks` and `make views` had not ended. No `--release` run
+was made, and it would fail, since a release allows nothing open.
 
-This layout misses release 1.0's figures on both clock checks, capture hold at FF
-(-44.1 against -23.3 ps), LVS shorts (29 against 27), slew pins (19 / 14 / 11
-against 14 / 4 / 4) and flat hold, and it has the M2 gap. A trial layout on a route
-of 17 passes with the closure ECO (`runs/top_held_eco.rst`) passes both clock checks,
-has no gap under 18 nm, 13 LVS shorts and -23.9 ps of capture hold, but 51 DRC
-markers and 27 / 20 / 15 slew pins, so it does not replace this one.
+Against release 1.0 this layout is better on setup (-12.5 against -69.4 ps), hold
+(-18.1 against -23.3 ps), router violations (43 against 160), DRC markers (2 against
+17), LVS shorts (11 against 27) and flat hold (-24.9 against -29.4 ps), and it passes
+both clock checks, but it has more slew pins at SS and TT (15 and 8 against 14 and 4;
+4 at FF as release 1.0), so it does not meet release 1.0's slew figures. The layout of
+3488d91 that main built before (13-pass route, supply ECO, `runs/top_supply_eco.rst`)
+was worse on both clock checks, hold, slew, routing, DRC and LVS, and better only on
+setup (-3.7 ps).
 
-ECO scripts outside the chain and CI, with the commits at which they run:
-`flow/kenitra_nse/eco_close.tcl` with `flow/kenitra_nse/held_nets.py` (`make
-top-eco-close`) at 51aa466, whose chain routes 17 passes and takes the closure ECO
-(`runs/top_held_eco.rst`); its earlier form, with a whole detailed route, at 09b4589
-(`runs/top_eco_close.rst`); and the routed-database hold trial
-`flow/kenitra_nse/eco_hold.tcl` (`make top-eco-hold`) at afd84f1, on that commit's
-database (`runs/release_1_0.rst`).
+ECO scripts outside the chain and CI, with the commits at which they run: the closure
+ECO's earlier form with a whole detailed route at 09b4589 (`runs/top_eco_close.rst`),
+and the routed-database hold trial `flow/kenitra_nse/eco_hold.tcl` (`make
+top-eco-hold`) at afd84f1, on that commit's database (`runs/release_1_0.rst`).
 
 Exit criteria, with this layout's figures:
 
 | Criterion | Result |
 |---|---|
-| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN, 24 passed: setup misses in func at SS, hold misses at TT and FF in capture and at FF in func and shift |
+| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF FAIL, 23 passed, on the pending list of the layout before (see Status); open: routing, drc, lvs, slack, electrical: setup misses in func at SS, hold misses at FF in every mode |
 | The shift simulation on the final netlists walks every chain and confirms the 30% edge limit | passes on both final netlists: partition 48 of 48, top 157 of 157 (eight chains of 2,377 and 2,378 flops, the busiest `test_clk` edge 25.2% of 19,017 scan flops) |
 | The sustained run shows 8 tuples per cycle | 8,000 tuples per 1,000 cycles on the RTL and in sign-off's gate-level `workload` runs on the top's final netlist |
-| Static IR holds for both workloads | top 1.92% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
+| Static IR holds for both workloads | top 1.83% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
 
 ## Targets
 
-Figures of the layout that main builds, rebuild 1.1 of e428f1d (`runs/release_1_1.rst`)
-with the supply ECO on its routed top (`runs/top_supply_eco.rst`), unless the last
-column names another run. The whole top sign-off run on the layout with the ECO gave
-the figures of rebuild 1.1 except routing, DRC and IR, which name that run.
+Figures of the layout that main builds, the 17-pass route with the supply and closure
+ECOs (`runs/top_held_eco_2.rst`, "closure ECO" below), unless the last column names
+another run; its placement and global route are those of rebuild 1.1 of e428f1d
+(`runs/release_1_1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,19 +69,19 @@ the figures of rebuild 1.1 except routing, DRC and IR, which name that run.
 | Partition hold, routed | 0 | +8.8 ps at FF in func, +6.6 ps at FF in shift and capture | rebuild 1.1 |
 | Partition static IR, func and shift workloads | at most 0.4% | 0.307% and 0.043% | rebuild 1.1 |
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | rebuild 1.1 |
-| Top setup slack, routed | 0 | -3.7 ps at SS in func (1 endpoint); every other mode and corner meets | rebuild 1.1 |
-| Top hold, routed | 0 | SS meets in every mode; -16.5 ps (func) and -16.9 ps (shift) at FF, -9.2 ps at TT and -44.1 ps at FF in capture | rebuild 1.1 |
-| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.74% (2,205 cells), partition 1.72% (591), block 2.47% | rebuild 1.1 |
+| Top setup slack, routed | 0 | -12.5 ps at SS in func (3 endpoints); every other mode and corner meets | closure ECO |
+| Top hold, routed | 0 | SS and TT meet in every mode; at FF -7.5 ps (func), -3.4 ps (shift) and -18.1 ps (capture) | closure ECO |
+| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.79% (2,236 cells, flow's final report), partition 1.72% (591) | closure ECO; partition rebuild 1.1 |
 | Top global route overflow | 0 | 367 after repair | rebuild 1.1 |
-| Top detailed route | no violation | 142 router violations: 165 after 13 passes, 23 of them gone with the supply ECO | supply ECO |
-| Top DRC | no marker | 11 markers of the flow's deck in 6 rules on the 10 um windows that sign-off draws (a fifth of the top's; the same on the default draw and on `--seed 6`), and one M2 gap of 8 nm from the own deck `short_edge_gaps` on the whole GDS | supply ECO |
-| Top slew | at most 320 ps | 19 pins over at SS, 14 at TT, 11 at FF | rebuild 1.1 |
-| Top clock-pin slew, TT | at most 60 ps | 85.7 ps on 3 of 4,463 pins | rebuild 1.1 |
-| Top `clk` port skew, FF | at most 50 ps | 50.9 ps on 15 of 663 port registers | rebuild 1.1 |
-| Top static IR, func and shift workloads | at most 2.0% | 1.92% in func and 1.43% in shift, sign-off's worst of both rails | supply ECO |
-| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.4 ps at SS, 4.8 ps at TT, 3.6 ps at FF | rebuild 1.1, `make clock-skew` |
+| Top detailed route | no violation | 43 router violations (42 in bank 3's pin space): 69 after 17 passes, 49 after the supply ECO | closure ECO |
+| Top DRC | no marker | 2 markers of the flow's deck (M4.AUX.3, at a rail stack's M4 landing in bank 4's pin space) on the 10 um windows that sign-off draws (114 of the die's 570 on the default draw), and no gap under 18 nm from the own deck `short_edge_gaps` on the whole GDS | closure ECO |
+| Top slew | at most 320 ps | 15 pins over at SS (worst 375.3 ps), 8 at TT, 4 at FF | closure ECO |
+| Top clock-pin slew, TT | at most 60 ps | 30.3 ps; none of 4,463 pins over | closure ECO |
+| Top `clk` port skew, FF | at most 50 ps | 46.1 ps; none of 663 port registers over | closure ECO |
+| Top static IR, func and shift workloads | at most 2.0% | 1.83% in func and 1.43% in shift, sign-off's worst of both rails | closure ECO |
+| Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.6 ps at SS, 5.0 ps at TT, 3.7 ps at FF | closure ECO, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 24 passed | rebuild 1.1 |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF FAIL, 23 passed, on the pending list of the layout before (see Status); open: routing, drc, lvs, slack, electrical | closure ECO |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
@@ -169,8 +167,8 @@ with a reason that starts with `tool:`, and a check of the project's own stands 
 | `make model` | The Murphi models and the reference model |
 | `make lane-place`, `make top-place` | Each level to a placed database under `build/` |
 | `make lane-final lane-final-views` | The partition routed, its setup ECO, GDS and one timing view a corner |
-| `make top-final nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to its routed database (after the setup, slew and supply ECOs) and GDS |
-| `make signoff` | Both levels to GDS, `signoff` at each level in both workloads (the partition's runs beside the top's build), `make own-checks`, then `make views`; about five hours here at `NUM_CORES=12`, outside CI |
+| `make top-final nse_lane_VIEWS_TARGET=lane-final-views` | The top on the routed partition's views, to its routed database (after the setup, slew, supply and closure ECOs) and GDS |
+| `make signoff` | Both levels to GDS, `signoff` at each level in both workloads (the partition's runs beside the top's build), `make own-checks`, then `make views`; about seven hours here at `NUM_CORES=12` from an empty `build/` (the 17-pass detailed route alone 3 h 20 min), outside CI |
 | `make views` | Hand-off views of both levels from the routed databases into `build/views/` (GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, SDC of each mode) |
 | `make scan-flush-lane`, `make own-checks` | Shift simulation of the partition; the project's own checks on the final layouts |
 
@@ -184,56 +182,44 @@ the RTL of both levels (frozen, with the five changes under RTL freeze), the ben
 with both locked goals met on the RTL (the sustained rate also on the top's final
 netlist), coverage in CI, mutants, the constraints of every mode, and the partition,
 routed to GDS with SIGNOFF PASS and its shift simulation on the final netlist. At the
-top, equivalence, the RTL comparison, the gate-level runs, output hold, capacitance,
-static IR of both workloads, levels and record pass, the eight chains differ by one
+top, equivalence, the RTL comparison, the gate-level runs, both clock checks, output
+hold, capacitance, static IR of both workloads, levels and record pass, the eight chains differ by one
 flop (2,377 and 2,378, `doc/scan.rst`), and the hand-off views are built by `make
 views`.
 
 Open, in the order the next work takes them, with this layout's figures and causes
-(`runs/release_1_1.rst`, `signoff/pending`):
+(`runs/top_held_eco_2.rst`, `signoff/pending`):
 
-- The two clock checks that the earlier layout of afd84f1 met: clock-pin slew 85.7 ps
-  at TT on three offer registers 20 um from one leaf buffer, and `clk` port skew
-  50.9 ps at FF on fill slice 0's port registers. The closure ECO mends both on the
-  17-pass route (`runs/top_held_eco.rst`, sign-off 30.4 ps and 46.5 ps); its route
-  of the changed nets among held ones left 45 corner-spacing markers beside them,
-  which its router did not count, and its repeaters on the `win_base` nets made
-  their own inputs new slew misses. Those two are the next work on it.
-- Routing: 142 router violations, 11 DRC markers of the flow's deck, one M2 gap of
-  8 nm from the own deck at (164.331, 145.341) um and 29 LVS shorts, after a global
-  route that overflows by 367. The supply ECO took out the via stacks in 23 of the
-  route's 165 violations, among them the M6 bends and spacings at bank 3's supply
-  landings; the rest join signal nets or sit at the banks' own M4 supply pins. A
-  trial route of 17 passes on the same global route left 69 violations, 49 after
-  the supply ECO, 2 DRC markers and 11 LVS shorts, with no M2 gap but two M3 gaps
-  under 18 nm, and -45.6 ps of capture hold at FF (`runs/top_held_eco.rst`). Most sit in the pin spaces of banks 3 and 4 (x = 124
-  to 128 um and 163 to 164 um, y = 141 to 149 um), where the rows stop 1.08 um short
-  of a bank's west pin edge and only M6 runs horizontally, and in the band below the
-  banks, where the bank read buses and the return muxes' `selected` buses cross. The
-  netlists of afd84f1 and of this layout differ only in the test controller and one
-  reset net, yet global placement moved everything (overflow 285 there, 160
-  violations), so the placement decides much of it. Taking the core M5 pair out of
+- Slew: 15 pins at SS, 8 at TT and 4 at FF (release 1.0: 14, 4 and 4), worst 375.3 ps
+  at `_47053_/B`. The closure ECO's slew step judges nets on its own extraction
+  against 380 ps, since it read the band's worst nets about 1.25 times sign-off's
+  figure; these nets it read under that. Its next form judges by sign-off's slew.
+- Routing: 43 router violations, 42 of them in bank 3's pin space (x = 126 to 129 um,
+  y = 142 to 154 um), among them 10 M6 shorts; 2 markers of the flow's DRC deck (M4.AUX.3, where VSS meets a bank 4 read-data wire at a rail stack's M4 landing) and no gap under 18 nm; 11 LVS shorts, among them
+  `_21797_`, the gap net that the closure ECO routes again, and the clock trunk net
+  `clknet_trunk_3_41`. The global route overflows by 367, as in rebuild 1.1: the
+  rows stop 1.08 um short of a bank's west pin edge and only M6 runs horizontally
+  there, and the bank read buses and the return muxes' `selected` buses cross in the
+  band below the banks. The netlists of afd84f1 and of this layout differ only in the
+  test controller and one reset net, yet global placement moved everything (overflow
+  285 there), so the placement decides much of it. Taking the core M5 pair out of
   bank 4's pin space did not lower the overflow (`runs/top_pin_edge_trial.rst`).
-- Hold at FF: -44.1 ps in capture, from a window's `entry_word` on group 2's tap into
-  `u_xbar.stage_word` on group 0's, whose capture-mode clock paths stand 145 ps apart
-  at FF and meet at SS; `stage_word`'s D pins have no setup to give, so delay cells go
-  on each branch of the offer mux. The fill port paths into the fill slices miss by
-  16.5 ps in func and 16.9 ps in shift. The flow has no hold repair on the routed
-  database in its chain.
-- Setup at SS: -3.7 ps on one endpoint, `desc1_data[61]` into
-  `u_desc_slice1.spare_data[61]`.
-- Slew: 19 pins at SS, 14 at TT and 11 at FF, on long one- and two-pin nets in the
-  band, whose slew is nearly the same at every corner (wire, not driver).
-- Flat timing (`make flat-timing`): setup -18.2 ps in func at SS, hold down to -44.1 ps
-  in capture at FF. The flat session counts the lanes' registers into the port
-  frame's mean arrival, which puts the frame about 21 ps earlier than sign-off's.
-- The lane clock-port check passes at 6.4 ps (10 ps budget); the afd84f1 layout had
+- Hold at FF: -18.1 ps in capture, a window's `entry_word` into `u_xbar.stage_word[9]`
+  through a branch of the offer mux that the closure ECO gave no cell; -7.5 ps in
+  func and -3.4 ps in shift on the descriptor and fill port paths, whose D pins had
+  no setup left for more delay cells.
+- Setup at SS: -12.5 ps on 3 endpoints, `fill_data[3]` into fill slice 0's
+  `beat_data[3]`, whose D pin gave its setup to the closure ECO's hold buffers.
+- Flat timing (`make flat-timing`): setup -16.8 ps in func at SS, hold -15.1 ps in func, -21.6 ps in shift and -24.9 ps in capture at FF (release 1.0: hold -29.4 ps). The flat session counts the lanes'
+  registers into the port frame's mean arrival, which puts the frame about 21 ps
+  earlier than sign-off's.
+- The lane clock-port check passes at 6.6 ps (10 ps budget); the afd84f1 layout had
   11.2 ps on lane 1, moved by its detailed route's detours, so the margin depends on
   the route and not on a fix.
 - The `win_base` broadcast nets reach up to about 520 ps at SS at the lanes' pins
-  (the closure ECO's timing of this layout, `runs/top_eco_close.rst`). The lane's
-  timing view gives its input pins no transition limit, so neither level's
-  sign-off judges them.
+  (the closure ECO's timing of rebuild 1.1's layout, `runs/top_eco_close.rst`). The
+  lane's timing view gives its input pins no transition limit, so neither level's
+  sign-off judges them, and the closure ECO's slew step leaves them alone.
 - Delay cells at macro pins: the lanes' south-edge pins have no row beside them, and
   since 3ee37bd such a pin takes a cell only for a hold miss.
 - With `DELTAS = 6` the gather queue's whole-group admission would lose throughput
