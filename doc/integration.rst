@@ -264,14 +264,14 @@ The layout that main builds carries the current RTL through both levels: rebuild
 1.1's placement and global route, a 17-pass detailed route, the supply ECO of
 ``runs/top_supply_eco.rst`` and the closure ECO of ``runs/top_held_eco_2.rst``. The
 partition gives SIGNOFF PASS. The top's whole run on that layout, after the
-partition's own run, gives SIGNOFF FAIL, 23 passed, on the pending list of the layout before it (two clock rows with no miss left, since removed, and the record's hold figure, since renewed), with the misses below on the pending list
+partition's own run, gives SIGNOFF OPEN, 25 passed, with the misses below on the pending list
 (``signoff/pending``).
 
 ===============  ======================================================  ===================
 Level            Open items                                              Verdict
 ===============  ======================================================  ===================
 ``nse_lane``     none (the own deck runs here too)                       PASS, 29 passed
-``kenitra_nse``  routing, drc, lvs, slack, electrical (table below)      FAIL, 23 passed
+``kenitra_nse``  routing, drc, lvs, slack, electrical (table below)      OPEN, 25 passed
 ===============  ======================================================  ===================
 
 ======================  ==================================================================

@@ -145,13 +145,17 @@ whose two clock rows now had no miss left: SIGNOFF FAIL, 23 passed; failed: cloc
 (only on those two rows) and record (hold moved from -44.1 to -18.1 ps, more than 2%
 of the period); open: routing, drc, lvs, slack, electrical. The shift workload's
 power and IR beside it: IR 1.43%. With the pending list renewed for this layout, a
-second whole run had not ended when this record was written; beside it, ``signoff
-run signoff/kenitra_nse.toml -j 4 --only slack,clocks --record`` gave slack open
-(the renewed rows) and clocks 27 of 27 passed, and renewed ``runs/signoff.csv``
-(hold -18.1 ps, setup -12.5 ps). ``make own-checks`` then ran: flat timing fails
-(setup -16.8 ps in func at SS, hold -15.1 ps in func, -21.6 ps in shift and -24.9 ps
-in capture at FF) and the clock-skew check passes (the lanes' clock ports 6.6 ps
-apart at most at SS); its other checks had not ended when this record was written.
+second whole run (``signoff run signoff/kenitra_nse.toml -j 8 --out
+build/signoff/kenitra_nse-2``, 2,491 s for its drc group) gives SIGNOFF OPEN, 25
+passed; open: routing, drc, lvs, slack, electrical; record and levels pass. Beside
+it, ``signoff run signoff/kenitra_nse.toml -j 4 --only slack,clocks --record`` gave
+slack open (the renewed rows) and clocks 27 of 27 passed, and renewed
+``runs/signoff.csv`` (hold -18.1 ps, setup -12.5 ps). ``make own-checks`` then ran:
+flat timing fails (setup -16.8 ps in func at SS, hold -15.1 ps in func, -21.6 ps in
+shift and -24.9 ps in capture at FF) and the clock-skew check passes (the lanes'
+clock ports 6.6 ps apart at most at SS); layout figures, lane port buffers and both
+four-state runs pass; the shift simulations and the lane check had not ended when
+this record was written.
 
 .. image:: pictures/top_held_eco_2.png
 

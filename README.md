@@ -11,20 +11,29 @@ partition `nse_lane` hardened once and placed four times, and a top `kenitra_nse
 
 ## Status
 
-Main builds the layout of the commit that brought in `runs/top_held_eco_2.rst`: the RTL
-with the two changes under RTL freeze of 0d2168e and e428f1d, rebuild 1.1's placement
-and global route, a detailed route of 17 passes, the setup, slew and supply ECOs
-(`make top-eco-supply`, `runs/top_supply_eco.rst`) and the closure ECO (`make
+Main builds the layout of the commit that brought in `runs/top_held_eco_2.rst`: the
+RTL with the two changes under RTL freeze of 0d2168e and e428f1d, rebuild 1.1's
+placement and global route, a detailed route of 17 passes, the setup, slew and supply
+ECOs (`make top-eco-supply`, `runs/top_supply_eco.rst`) and the closure ECO (`make
 top-eco-close`), which mends the clock-pin slew, the `clk` port skew, capture hold and
 slew on the routed database and routes its changed nets among held ones. **The design
 is not signed off.** The partition gives SIGNOFF PASS, 29 passed, with the own DRC
-deck. On the top, the whole sign-off run inside `make signoff`, after the partition's own run, gives SIGNOFF FAIL, 23 passed, on the pending list of 3488d91's layout: clocks failed only on its two clock rows, which no longer had a miss and are gone, and record on the hold figure, which moved by more than 2% of the period; `signoff run --only slack,clocks --record` then renewed `runs/signoff.csv` (slack open, clocks 27 of 27 passed). A second whole run on the renewed list had not ended at this commit. Both clock checks pass (clock-pin slew 30.3 ps at TT,
-`clk` port skew 46.1 ps at FF). Open, each on the pending list: routing (43 router
-violations, 2 markers of the flow's DRC deck, 11 LVS shorts; the own deck finds no
-gap under 18 nm), setup (-12.5 ps at SS on 3 endpoints), hold (-18.1 ps at FF in
-capture) and slew (15 / 8 / 4 pins at SS / TT / FF). The shift workload's power and
-IR (1.43%) and `make own-checks` ran on this layout: at this commit flat timing had failed (setup -16.8 ps, hold -24.9 ps) and the clock-skew check had passed (lane clock ports 6.6 ps apart at most); the rest of `make own-checks` and `make views` had not ended. No `--release` run
-was made, and it would fail, since a release allows nothing open.
+deck. On the top, a whole sign-off run after the partition's own run gives SIGNOFF
+OPEN, 25 passed, with the pending list renewed for this layout and `runs/signoff.csv`
+renewed by `signoff run --only slack,clocks --record`. (The whole run inside `make
+signoff`, on the pending list of 3488d91's layout, gave SIGNOFF FAIL, 23 passed:
+clocks failed only on that list's two clock rows, which no longer had a miss, and
+record on the hold figure, which moved by more than 2% of the period.) Both clock
+checks pass (clock-pin slew 30.3 ps at TT, `clk` port skew 46.1 ps at FF). Open, each
+on the pending list: routing (43 router violations, 2 markers of the flow's DRC deck,
+11 LVS shorts; the own deck finds no gap under 18 nm), setup (-12.5 ps at SS on 3
+endpoints), hold (-18.1 ps at FF in capture) and slew (15 / 8 / 4 pins at SS / TT /
+FF). The shift workload's power and IR (1.43%) and `make own-checks` ran on this
+layout: flat timing fails (setup -16.8 ps, hold -24.9 ps); the clock-skew check (lane
+clock ports 6.6 ps apart at most), layout figures, lane port buffers and both four-
+state runs pass; the shift simulations, the lane check and `make views` had not ended
+at this commit. No `--release` run was made, and it would fail, since a release allows
+nothing open.
 
 Against release 1.0 this layout is better on setup (-12.5 against -69.4 ps), hold
 (-18.1 against -23.3 ps), router violations (43 against 160), DRC markers (2 against
@@ -44,7 +53,7 @@ Exit criteria, with this layout's figures:
 
 | Criterion | Result |
 |---|---|
-| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF FAIL, 23 passed, on the pending list of the layout before (see Status); open: routing, drc, lvs, slack, electrical: setup misses in func at SS, hold misses at FF in every mode |
+| Sign-off at both levels in func, shift and capture | partition SIGNOFF PASS (29 passed, all three modes); top SIGNOFF OPEN, 25 passed; open: routing, drc, lvs, slack, electrical: setup misses in func at SS, hold misses at FF in every mode |
 | The shift simulation on the final netlists walks every chain and confirms the 30% edge limit | passes on both final netlists: partition 48 of 48, top 157 of 157 (eight chains of 2,377 and 2,378 flops, the busiest `test_clk` edge 25.2% of 19,017 scan flops) |
 | The sustained run shows 8 tuples per cycle | 8,000 tuples per 1,000 cycles on the RTL and in sign-off's gate-level `workload` runs on the top's final netlist |
 | Static IR holds for both workloads | top 1.83% in func and 1.43% in shift (share 2.0%), partition 0.307% and 0.043% (share 0.4%) |
@@ -71,7 +80,7 @@ another run; its placement and global route are those of rebuild 1.1 of e428f1d
 | Partition DRC, LVS, routing, equivalence, gate-level runs | pass | pass | rebuild 1.1 |
 | Top setup slack, routed | 0 | -12.5 ps at SS in func (3 endpoints); every other mode and corner meets | closure ECO |
 | Top hold, routed | 0 | SS and TT meet in every mode; at FF -7.5 ps (func), -3.4 ps (shift) and -18.1 ps (capture) | closure ECO |
-| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.79% (2,236 cells, flow's final report), partition 1.72% (591) | closure ECO; partition rebuild 1.1 |
+| Hold cells (one rule: flow's final reports and `make layout-figures`) | under 10% of cell area | top 4.79% (2,236 cells in the flow's final report), partition 1.72%, block 2.48% | closure ECO, `make layout-figures` |
 | Top global route overflow | 0 | 367 after repair | rebuild 1.1 |
 | Top detailed route | no violation | 43 router violations (42 in bank 3's pin space): 69 after 17 passes, 49 after the supply ECO | closure ECO |
 | Top DRC | no marker | 2 markers of the flow's deck (M4.AUX.3, at a rail stack's M4 landing in bank 4's pin space) on the 10 um windows that sign-off draws (114 of the die's 570 on the default draw), and no gap under 18 nm from the own deck `short_edge_gaps` on the whole GDS | closure ECO |
@@ -81,7 +90,7 @@ another run; its placement and global route are those of rebuild 1.1 of e428f1d
 | Top static IR, func and shift workloads | at most 2.0% | 1.83% in func and 1.43% in shift, sign-off's worst of both rails | closure ECO |
 | Lane clock-port difference, shift and capture | at most 10 ps (budget between the levels) | 6.6 ps at SS, 5.0 ps at TT, 3.7 ps at FF | closure ECO, `make clock-skew` |
 | SLVT share of cells | at most 28% | 7.6% in the partition, 12.1% in the top, 8.7% in the block | rebuild 1.1, `make layout-figures` |
-| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF FAIL, 23 passed, on the pending list of the layout before (see Status); open: routing, drc, lvs, slack, electrical | closure ECO |
+| Sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); top SIGNOFF OPEN, 25 passed; open: routing, drc, lvs, slack, electrical | closure ECO |
 
 Figures that rest on the SRAM macros' typical-only Liberty views are estimates. The
 top's flow figures come from OpenROAD's own estimates, not from sign-off.
