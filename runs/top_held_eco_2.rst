@@ -153,9 +153,9 @@ slack open (the renewed rows) and clocks 27 of 27 passed, and renewed
 ``runs/signoff.csv`` (hold -18.1 ps, setup -12.5 ps). ``make own-checks`` then ran:
 flat timing fails (setup -16.8 ps in func at SS, hold -15.1 ps in func, -21.6 ps in
 shift and -24.9 ps in capture at FF) and the clock-skew check passes (the lanes'
-clock ports 6.6 ps apart at most at SS); layout figures, lane port buffers and both
-four-state runs pass; the shift simulations and the lane check had not ended when
-this record was written.
+clock ports 6.6 ps apart at most at SS); layout figures, lane port buffers, both
+four-state runs, both shift simulations (the busiest ``test_clk`` edge 25.2% of
+19,017 scan flops) and the lane check pass.
 
 .. image:: pictures/top_held_eco_2.png
 

@@ -29,11 +29,11 @@ on the pending list: routing (43 router violations, 2 markers of the flow's DRC 
 11 LVS shorts; the own deck finds no gap under 18 nm), setup (-12.5 ps at SS on 3
 endpoints), hold (-18.1 ps at FF in capture) and slew (15 / 8 / 4 pins at SS / TT /
 FF). The shift workload's power and IR (1.43%) and `make own-checks` ran on this
-layout: flat timing fails (setup -16.8 ps, hold -24.9 ps); the clock-skew check (lane
-clock ports 6.6 ps apart at most), layout figures, lane port buffers and both four-
-state runs pass; the shift simulations, the lane check and `make views` had not ended
-at this commit. No `--release` run was made, and it would fail, since a release allows
-nothing open.
+layout: all pass but flat timing (setup -16.8 ps, hold -24.9 ps): the clock-skew check
+(lane clock ports 6.6 ps apart at most), layout figures, lane port buffers, both
+four-state runs, both shift simulations (the busiest `test_clk` edge 25.2% of 19,017
+scan flops) and the lane check; `make views` had not ended at this commit. No
+`--release` run was made, and it would fail, since a release allows nothing open.
 
 Against release 1.0 this layout is better on setup (-12.5 against -69.4 ps), hold
 (-18.1 against -23.3 ps), router violations (43 against 160), DRC markers (2 against
